@@ -1,0 +1,160 @@
+========================
+Puffin-DTS design review
+========================
+
+The plan was reviewed before any design work by reviewers who had no part in it and were given
+only the requirements and the plan. They worked concrete cases through it step by step, recomputed
+its budgets, and reported only faults they could show with a failing case. Rows 1 to 13 are their
+findings. Rows 14 to 17 came from a second reading of the plan, again by working cases through by
+hand, and nothing was run to find them. The plan was fixed as listed, and the specification
+follows the fixed plan. Each row has a test or run in the project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - The slot number passes the per-tile copy and the tile's input register before the 16
+       stages. A delay of L therefore tags vertex 3 as vertex 5. When vertex 15 is the new minimum,
+       ``min_update`` and ``min_done`` coincide and the next track's vertex 0 overwrites the index
+       a cycle later. A minimum restarted at all ones never pulses for a track that saturates at
+       every vertex, so it keeps the previous track's index.
+     - serious
+     - Tag delay of D = L + 2 registers, advanced by the same enables as the registers beside it.
+       The first valid vertex of a slot loads the minimum with ``min_update``. Coinciding
+       ``min_update`` and ``min_done`` take the delayed tag directly.
+     - top ``+test=tags`` (best vertex at 0, 3 and 15, all saturated, with stalls), tile
+       ``+test=tags``, tile ``+test=latency``
+   * - 2
+     - Idle tiles in the last round give results. With 101 tracks on four tiles, tiles 1 to 3
+       rerun tracks 97 to 99 in round 25, and the cut reads words 101 to 103 left by an older
+       event. 256 tracks on five tiles read words 256 to 259, in the other bank. A one-track event
+       after reset runs tiles on unknown tracks.
+     - serious
+     - A loaded bit beside the next-track register travels down the pipeline, and ``min_done`` is
+       raised only for a loaded slot.
+     - top ``+test=counts`` at every allowed ``NUM_TILES``, tile ``+test=unloaded``, tile
+       ``+test=reset``
+   * - 3
+     - The track swap and the minimum restart happen at one point of a 16-stage pipeline. When
+       track B's vertex 0 enters with ``bc_first``, track A's vertices 1 to 15 are still in the
+       stages. Swapping there gives them B's fields, and restarting there discards them.
+     - serious
+     - ``bc_first``, ``bc_valid`` and the loaded bit travel with the vertex, and each track field
+       travels to the stage that uses it.
+     - tile ``+test=back_to_back``, tile ``+test=random``
+   * - 4
+     - Events paired by count never re-align. A core reset alone in mid-traffic leaves the track
+       stream at the tail of event 103 and the vertex stream at 113, and tracks of event k then
+       meet vertices of k + 10 for good. A 257th track wraps into the other bank.
+     - serious
+     - Each beat carries the accept number. An event starts only when both heads match, and
+       otherwise the older is dropped and counted. Beats beyond 256 tracks or 16 vertices are
+       dropped and counted, and an event closes only on ``_last``. Rows 14 and 15 refine this.
+     - top ``+test=core_reset``, top ``+test=pairing``, top ``+test=counts`` (257 tracks, 17
+       vertices)
+   * - 5
+     - A core reset breaks the settings crossing. Settings written while ``rst_n`` is low meet a
+       handshake whose far side is in reset. The APB then hangs or the held data changes. After a
+       core reset the core runs on defaults while the APB reads back the programmed values.
+       ``trk_ready`` is high during reset.
+     - serious
+     - Core-in-reset status on ``pclk``, with ``pslverr`` for accesses to the settings and
+       counters while it is set. The core requests the settings after its reset and starts no
+       event until they arrive. A cut handshake starts again. Ready outputs rise no earlier than
+       a cycle after the synchronized reset.
+     - top ``+test=core_reset``, top ``+test=apb_reset``
+   * - 6
+     - There is no end-of-event marker after the tiles. A 0-track event runs no slot. The cut,
+       the pair unit and the sorter never see it, and no ``cand_last`` is sent. An event with no
+       displaced track never frees its bank, and after two of them ``trk_ready`` stays low.
+     - serious
+     - An event descriptor formed at loop start travels with the results and the cut bank,
+       carries the settings snapshot and the end marker, and goes alone for an empty event.
+     - top ``+test=counts`` (0-track, 0-vertex and no-displaced events between full ones, one
+       ``cand_last`` each), top ``+test=backpressure``
+   * - 7
+     - Settings applied between events straddle an event. Event N's last round reaches the cut
+       after loop N + 1 has started, so a new cut threshold judges part of event N, and its pair
+       loop uses the new pair threshold. Two APB writes 40 ns apart overlap one crossing.
+     - minor
+     - Settings snapshot in the descriptor, applied per event by each unit. A write during an
+       open crossing waits with ``pready`` low.
+     - top ``+test=settings``
+   * - 8
+     - The track memory has two readers and no rule. The cut's read-backs and the next hand-out
+       both want the first cycles of a slot, and the vertex copy competes with vertex writes.
+     - minor
+     - Fixed order within the slot (hand-out reads, cut read-backs, writes), with ``trk_ready``
+       derived a cycle ahead. The vertex copy wins over vertex writes.
+     - top ``+test=workload`` (full-rate input during the loop, with the throughput figure), top
+       ``+test=random``
+   * - 9
+     - The tile outline is sized before scan insertion. About 2,500 flops a tile at
+       14.5 um\ :sup:`2` each for the scan swap take a 62% outline to 69% before any buffer.
+     - serious
+     - 62% is measured on the placed tile with scan flops, clock gates and placement repair in.
+     - floorplan target check script in CI, die outline set at RTL freeze
+   * - 10
+     - The cut macros do not fit as drawn. Three upright 64x64 macros stacked need 2,353 um of a
+       1,900 um die, and side by side the middle one's pins face its neighbour's back.
+     - serious
+     - Two stand upright against the east edge facing west, with the candidate pins between
+       them. The third stands west of the cut and pair logic, facing east.
+     - floorplan target check script in CI (macro orientation and pin sides), first top placement
+   * - 11
+     - Rotated macros get no supply connection. Their Metal4 supply pins then run east to west,
+       parallel to the horizontal Metal5 straps, and no strap crosses them.
+     - serious
+     - The rotated macros are reached from TopMetal1 straps by stacked vias.
+     - CI's check for unconnected supplies, sign-off grid and ir checks
+   * - 12
+     - ``NUM_TILES`` is chosen from synthesized rather than placed cells. Clock buffers, SRAM hold
+       pads and repair add about 10% at placement, which can turn the choice from four tiles to
+       five and add a 0.55 mm\ :sup:`2` tile.
+     - serious
+     - The placed-to-synthesized ratio is measured at each level before ``NUM_TILES`` is chosen.
+     - the first placement's cell-count table
+   * - 13
+     - Stage and SRAM figures are wrong. The scan flop takes 0.7 ns, not 0.45 ns, leaving 6.9 ns a
+       stage. SRAM hold is 1.0 to 1.4 ns at the slow corner and up to 0.65 ns at the fast one, and
+       ``A_MEN`` and ``A_WEN`` have positive setup.
+     - minor
+     - Figures corrected. Address and data are padded, and the enables are kept short.
+     - placed timing at both corners
+   * - 14
+     - Eight-bit event numbers wrap within the vertex lead. One chip's accept numbers step by 12,
+       so an 8-bit older or newer compare is right only up to 10 events apart. After a core reset
+       with the tracks of events 0 and 1 and the vertices of events 0 to 15 queued, the streams
+       never match again.
+     - serious
+     - 12-bit event numbers compared modulo 4096, right up to 170 events apart.
+     - top ``+test=pairing``
+   * - 15
+     - The tail of an event cut by a reset is processed as a complete event, and a lost ``_last``
+       merges two events.
+     - serious
+     - First-beat flags ``trk_first`` and ``vtx_first``. After a reset, beats are discarded until
+       a first beat. An event in which a first beat or a new event number appears before ``_last``
+       is discarded and counted.
+     - top ``+test=pairing``, top ``+test=core_reset``
+   * - 16
+     - A pipeline stall loses or duplicates tile results and gives them the wrong vertex, because
+       the tiles see a registered copy of ``pipe_en`` one cycle after the top's tag line.
+     - serious
+     - The tag delay line and the sampling of ``min_update`` and ``min_done`` advance on the same
+       registered ``pipe_en`` copy that the tiles receive. The cut queue's room check allows for
+       the extra cycle.
+     - top ``+test=tags`` with stalls, tile ``+test=stall``
+   * - 17
+     - An asynchronous reset changes handshake data while the other domain captures it.
+     - serious
+     - The data registers of both crossings have no asynchronous reset and load only when a
+       transfer starts. Only the handshake control is reset.
+     - top ``+test=apb_reset``, top ``+test=core_reset``. The structural crossing check cannot
+       see this fault.

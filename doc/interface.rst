@@ -1,0 +1,597 @@
+====================
+Puffin-DTS interface
+====================
+
+``puffin_dts`` receives the tracks and vertices of each event on two valid/ready streams, pairs
+the two streams by event number, and sends up to eight candidate pairs per event on a third
+stream. Thresholds, status and counters sit behind an APB register file on a separate clock. This
+document gives what is seen at these ports and registers. The arithmetic that turns an event into
+candidates, the word layouts and the register map are in Puffin-DTS specification, sections
+Chi-square datapath, Pair unit, Word layouts and APB registers.
+
+All stream signals are sampled and driven at rising edges of ``clk``, and all APB signals at
+rising edges of ``pclk``. ``scan_en`` and ``test_mode`` must be 0 in functional operation.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 8 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 120.24 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - core reset, active low, asserted asynchronously
+   * - ``trk_valid``
+     - in
+     - 1
+     - ``clk``
+     - track beat offered
+   * - ``trk_ready``
+     - out
+     - 1
+     - ``clk``
+     - track beat taken at an edge where both are 1
+   * - ``trk_data``
+     - in
+     - 144
+     - ``clk``
+     - track word, ignored on an empty beat
+   * - ``trk_event``
+     - in
+     - 12
+     - ``clk``
+     - low 12 bits of the event's accept number
+   * - ``trk_first``
+     - in
+     - 1
+     - ``clk``
+     - first beat of an event
+   * - ``trk_last``
+     - in
+     - 1
+     - ``clk``
+     - last beat of an event
+   * - ``trk_empty``
+     - in
+     - 1
+     - ``clk``
+     - the event has no tracks (only with ``trk_first`` and ``trk_last``)
+   * - ``vtx_valid``, ``vtx_ready``
+     - in, out
+     - 1
+     - ``clk``
+     - as for the track input
+   * - ``vtx_data``
+     - in
+     - 48
+     - ``clk``
+     - vertex word, ignored on an empty beat
+   * - ``vtx_event``
+     - in
+     - 12
+     - ``clk``
+     - low 12 bits of the event's accept number
+   * - ``vtx_first``, ``vtx_last``, ``vtx_empty``
+     - in
+     - 1
+     - ``clk``
+     - as for the track input
+   * - ``cand_valid``
+     - out
+     - 1
+     - ``clk``
+     - candidate beat offered
+   * - ``cand_ready``
+     - in
+     - 1
+     - ``clk``
+     - candidate beat taken at an edge where both are 1
+   * - ``cand_data``
+     - out
+     - 64
+     - ``clk``
+     - candidate word, 0 on an empty beat
+   * - ``cand_event``
+     - out
+     - 12
+     - ``clk``
+     - event number, on each beat
+   * - ``cand_empty``
+     - out
+     - 1
+     - ``clk``
+     - the event has no candidate
+   * - ``cand_last``
+     - out
+     - 1
+     - ``clk``
+     - last beat of the event
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 50 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     -
+     - APB reset, active low, asserted asynchronously
+   * - ``paddr``
+     - in
+     - 12
+     - ``pclk``
+     - byte address. An address whose bits [1:0] are not 0 is unused
+   * - ``psel``, ``penable``, ``pwrite``
+     - in
+     - 1
+     - ``pclk``
+     - APB controls
+   * - ``pwdata``
+     - in
+     - 32
+     - ``pclk``
+     - write data
+   * - ``prdata``
+     - out
+     - 32
+     - ``pclk``
+     - read data, valid in the cycle where ``pready`` is 1
+   * - ``pready``
+     - out
+     - 1
+     - ``pclk``
+     - ends the access phase
+   * - ``pslverr``
+     - out
+     - 1
+     - ``pclk``
+     - error, valid in the cycle where ``pready`` is 1
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     -
+     - 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - S
+     -
+     - scan chains, ``S = 2 * NUM_TILES + 5``
+
+Streams
+=======
+
+A beat is transferred at a rising edge of ``clk`` where ``_valid`` and ``_ready`` are both 1.
+The other signals of the stream are taken at that edge. The block does not wait for ``_valid``
+before raising ``_ready``, and it takes nothing at an edge where ``_valid`` is 0. A source may
+raise and drop ``_valid`` as it likes.
+
+On the output, once ``cand_valid`` is 1 it stays 1, and ``cand_data``, ``cand_event``,
+``cand_empty`` and ``cand_last`` stay unchanged, until the beat is taken. A core reset is the only
+exception. ``cand_valid`` may be 0 between two beats of one event.
+
+Events on the inputs
+====================
+
+An event on either input is a run of beats from a beat with ``_first`` to a beat with ``_last``,
+all with the same ``_event`` number. A one-beat event has both flags. An empty event is one beat
+with ``_first``, ``_last`` and ``_empty`` all 1, and carries no data. A source sets ``_empty`` only
+on such a beat. The event numbers that one chip receives step by 12, because events are dealt
+round-robin to twelve chips, and they wrap at 4096.
+
+Each input decides what to do with a beat from the beat and from whether an event is open on that
+input:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 32 54
+
+   * - Event open
+     - Beat
+     - Outcome
+   * - no
+     - ``_first``
+     - starts an event, which is complete at once if the beat has ``_last``
+   * - no
+     - no ``_first``
+     - discarded, not counted
+   * - yes
+     - no ``_first``, same number
+     - added to the event. ``_last`` completes it
+   * - yes
+     - ``_first``
+     - the open event is discarded and counted as an input error. The beat starts a new event
+   * - yes
+     - no ``_first``, other number
+     - the open event is discarded and counted as an input error. The beat is discarded, and so
+       are the beats after it until a beat with ``_first``
+
+After a core reset no event is open, and beats are discarded until a beat with ``_first``. The
+tail of an event cut by the reset is therefore discarded and not taken for a whole event. A lost
+``_last`` costs the event that lost it and does not merge two events.
+
+Oversize events
+   Track beats beyond the 256th and vertex beats beyond the 16th of one event are dropped, and
+   each dropped beat counts one input error. The event goes on with 256 tracks or 16 vertices and
+   is completed by its ``_last``, even when that beat is itself dropped.
+
+Empty events
+   An event whose track or vertex event is empty is paired as usual, runs no loop and gives one
+   empty candidate beat.
+
+Event pairing
+=============
+
+An event starts only when the oldest complete track event and the oldest complete vertex event
+carry the same number. When they differ, the older of the two is dropped and counted as a
+mismatched event, and the next head is compared. Event ``a`` is older than ``b`` when
+``(b - a) mod 4096`` lies in [1, 2047]. When the two numbers are 2048 apart, the vertex event is
+dropped. A head that is complete waits, without being compared,
+until the other input has a complete event. Dropped events give no output. The outcome depends
+only on the two sequences of event numbers, not on when the events arrive.
+
+Example 1: a lost vertex event
+   Tracks arrive for events 0, 12, 24 and 36. Vertex event 24 was lost upstream, and vertices
+   arrive for 0, 12 and 36. Events 0 and 12 start. The heads are then track 24 and vertex 36, and
+   ``(36 - 24) mod 4096`` = 12, so track event 24 is older and is dropped. Event 36 starts.
+   MISMATCHED rises by 1, and the output carries events 0, 12 and 36.
+
+Example 2: the wrap at 4096
+   Tracks arrive for 4080, 4092, 8 and 20 (4092 + 12 wraps to 8), and vertices for 4080, 8 and 20.
+   After 4080 starts, the heads are track 4092 and vertex 8. ``(8 - 4092) mod 4096`` = 12, so
+   track event 4092 is older and is dropped, and events 8 and 20 start.
+
+Example 3: a lost ``_last``
+   The last beat of track event 24 is lost and the next track beat is the first beat of event 36.
+   The partial event 24 is discarded (one input error) and event 36 is received. The heads are
+   then vertex 24 and track 36, and vertex event 24 is dropped (one mismatched event). Event 36
+   starts as usual.
+
+Example 4: a core reset with sixteen vertex events queued
+   This chip's events carry the numbers 0, 12, 24 and on, and its k-th event has number 12k. At a
+   core reset the block holds the tracks of its events 0 and 1 (numbers 0 and 12) and the vertices
+   of its events 0 to 15 (numbers 0 to 180). The reset loses all of them. The sources run on with
+   track event 2 (number 24) and vertex event 16 (number 192).
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 14 16 16 20 34
+
+      * - Step
+        - Track head
+        - Vertex head
+        - (v - t) mod 4096
+        - Outcome
+      * - 1
+        - 24
+        - 192
+        - 168
+        - track event 24 dropped
+      * - 2
+        - 36
+        - 192
+        - 156
+        - track event 36 dropped
+      * - 3 to 13
+        - 48 to 168
+        - 192
+        - 144 to 24
+        - each track event dropped
+      * - 14
+        - 180
+        - 192
+        - 12
+        - track event 180 dropped
+      * - 15
+        - 192
+        - 192
+        - 0
+        - event 192 starts
+
+   Fourteen track events are dropped and MISMATCHED rises by 14. Meanwhile the vertex events from
+   192 on are stored, and once sixteen are held ``vtx_ready`` stays low until the pairing takes
+   the head. From event 192 on both streams are paired again. Had the reset cut an event in the
+   middle, its tail would be discarded and the pairing would go on in the same way from the next
+   first beats.
+
+Candidate output
+================
+
+Each event that starts gives one ``cand_last``. Events leave in the order in which they started,
+and the beats of two events do not interleave. Each beat carries the event number in
+``cand_event``.
+
+.. list-table:: Candidate word
+   :header-rows: 1
+   :widths: 20 80
+
+   * - ``cand_data`` bits
+     - Field
+   * - [15:0]
+     - pair chi-square (u16, six fraction bits)
+   * - [31:16]
+     - ``zs``, the pair's closest-approach z (s16, 10 um)
+   * - [43:32]
+     - id of track ``i``
+   * - [55:44]
+     - id of track ``j``
+   * - [59:56]
+     - vertex index of track ``i``
+   * - [63:60]
+     - vertex index of track ``j``
+
+Displaced tracks
+   A track is displaced when its minimum chi-square over the event's vertices is above the cut
+   threshold. The first 32 displaced tracks of an event, in input order, are kept and numbered
+   0 to 31. Further ones are dropped and counted. The vertex index of a kept track is the position
+   (0 to 15) of the vertex that gave its minimum, the first one on a tie.
+
+Pairs
+   Each pair ``i < j`` of kept tracks is evaluated, in the order ``(0,1), (0,2) .. (0,n-1), (1,2)``
+   and on. A pair is rejected as near-parallel when its ``den16`` is below
+   ``max(PARALLEL_LIMIT, 1)``. A pair that is not rejected and has a chi-square below the pair
+   threshold is a candidate.
+
+Beats
+   The event sends its best candidates, at most eight, as one beat each, smallest chi-square first.
+   Of two candidates with equal chi-square the earlier pair goes first, also when choosing which
+   eight are kept. ``cand_last`` is 1 on the last of them and ``cand_empty`` is 0 on all.
+
+Empty beat
+   An event without a candidate sends one beat with ``cand_empty`` = 1, ``cand_last`` = 1 and
+   ``cand_data`` = 0. This is the case for an empty event, for an event with fewer than two kept
+   tracks, and for an event whose pairs are all rejected or above the threshold.
+
+Backpressure
+============
+
+``cand_ready`` may be held low for any time. The block then goes on taking input until its
+storage is full, and ``trk_ready`` and ``vtx_ready`` fall. Nothing is lost. With the settings held
+constant, the beats on the output, their contents and their order are the same for any pattern
+of ``cand_ready`` and of input gaps. Only the STALLS counter and the timing change.
+
+APB accesses
+============
+
+The register file is an APB slave with ``pready`` and ``pslverr``. An access has a setup phase
+(``psel`` = 1, ``penable`` = 0) and then an access phase (``psel`` = 1, ``penable`` = 1) that
+ends at the first rising ``pclk`` edge with ``pready`` = 1. A write takes effect at that edge.
+``prdata`` and ``pslverr`` are valid in that last cycle only.
+
+Normally an access ends in the first cycle of its access phase and takes two ``pclk``
+cycles. The exceptions are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Access
+     - Outcome
+   * - settings write (0x000 to 0x008) while the settings crossing is open
+     - ``pready`` stays low until the crossing closes, then the write ends normally and opens a new
+       crossing
+   * - CONTROL write while a snapshot is open
+     - ``pready`` stays low until the snapshot closes, then the write ends normally. With bit 0 = 1
+       it requests a new snapshot
+   * - any access to 0x000 to 0x00C or 0x020 to 0x044 while STATUS bit 0 is 1
+     - ends in its first access cycle with ``pslverr`` = 1. A read returns 0 and a write is ignored.
+       A write that is waiting when bit 0 rises ends in that cycle in the same way
+   * - any access while the APB logic is in reset or has just left it
+     - ``pready`` is low, see `Resets`_
+   * - STATUS read, access to an unused address
+     - ends normally. Unused addresses read 0 and ignore writes
+
+Reads do not wait. A read of a settings register returns the value last written (or its reset
+value), whether or not the crossing has delivered it. CONTROL reads 0. Writes to STATUS and to the
+counters are ignored.
+
+Registers
+=========
+
+The register map and reset values are in Puffin-DTS specification, section APB registers. STATUS
+reads as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Bit
+     - Name
+     - Reads 1
+   * - 0
+     - core in reset
+     - from two or three ``pclk`` edges after ``rst_n`` falls until two or three ``pclk`` edges
+       after the core's synchronized reset is released
+   * - 1
+     - settings crossing open
+     - from the end of a settings write, or from the start of an automatic transfer after either
+       reset, until the core has taken the settings. After bit 0 rises it reads 1 from the next
+       cycle on, because the core needs the settings again when its reset ends
+   * - 2
+     - snapshot open
+     - from the end of the CONTROL write until the counter copies hold the new snapshot
+   * - 3
+     - settings applied
+     - while the core holds settings received since its reset ended. It is 0 while bit 0 is 1
+       and until the first transfer after the core reset has completed. An APB reset does not
+       clear it
+
+Bits 31 to 4 read 0.
+
+Settings changes
+================
+
+The three settings travel to the core together. The core takes its current settings into an
+event's descriptor when the event's loop starts, and that event then uses them throughout: in the
+cut, in the pair unit and in the sorter, also after the next event's loop has started. An event
+does not see a mix of the values of two crossings.
+
+Which event sees a new value follows from the crossing:
+
+- An event whose first candidate beat left before the write ended uses the old values.
+- An event whose last track beat and last vertex beat were taken after STATUS bit 1 read 0 again
+  uses the new values, because its loop cannot start before both are complete.
+- An event between these bounds may use either set. Which one depends on the relative timing of
+  the two clocks and is not specified.
+
+For example, CUT_THRESHOLD is written while event 120 is in its loop and event 132 is stored. The
+results of event 120's last round reach the cut after loop 132 has started, and they are still
+judged with the old threshold. Event 132 uses the new threshold if its loop starts after the
+crossing has closed, and the old one otherwise.
+
+Two settings writes in a row are both delivered. The second waits with ``pready`` low until the
+first crossing closes, and its crossing then carries all three APB values. Events between the two
+crossings may use the first set.
+
+After a core reset no event starts until the core has received the settings, so the first events
+after the reset use the APB registers' values as they stand when that transfer takes place.
+
+Counters and snapshot
+=====================
+
+The ten counters run in the core domain, are cleared by the core reset and wrap at 2\ :sup:`32`.
+They are read through copies on ``pclk``. A write of 1 to CONTROL bit 0 requests a snapshot, and
+the core then copies all ten counters at one ``clk`` edge. The copies on ``pclk`` all change at one
+``pclk`` edge, before STATUS bit 2 reads 0. Until then counter reads return the previous snapshot.
+The copies read 0 after an APB reset until the next snapshot, and they keep their values through
+a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - Address
+     - Counter
+     - Counts one for each
+   * - 0x020
+     - EVENTS
+     - event started, empty events included
+   * - 0x024
+     - TRACKS
+     - track beat taken into an event, up to the 256th. Empty beats, dropped beats and beats
+       discarded outside an event are not counted. Beats of an event that is later discarded or
+       dropped stay counted
+   * - 0x028
+     - DISPLACED
+     - displaced track kept, at most 32 per event
+   * - 0x02C
+     - DROPPED
+     - displaced track beyond the 32nd of its event
+   * - 0x030
+     - PAIRS
+     - pair evaluated, rejected pairs included, ``n (n - 1) / 2`` per event
+   * - 0x034
+     - REJECTED
+     - near-parallel pair
+   * - 0x038
+     - CANDIDATES
+     - non-empty candidate beat taken by the output
+   * - 0x03C
+     - INPUT_ERRORS
+     - discarded partial event and dropped beat, on either input
+   * - 0x040
+     - MISMATCHED
+     - event dropped by the pairing, on either input
+   * - 0x044
+     - STALLS
+     - ``clk`` cycle inside a vertex loop in which the loop did not advance
+
+Resets
+======
+
+The core reset affects the streams and the counters. The APB reset affects the register file and
+the settings that the core will apply next. Each is released through a two-flop synchronizer.
+
+Core reset alone
+   While ``rst_n`` is low, ``trk_ready``, ``vtx_ready`` and ``cand_valid`` are 0. They fall
+   asynchronously when ``rst_n`` falls. An event being sent stops without ``cand_last``, and a
+   beat offered at that edge is not taken. All stored events, results and candidates are lost and
+   the live counters are cleared. The APB registers and the counter copies keep their values. On
+   the APB, STATUS bit 0 rises two or three ``pclk`` edges after ``rst_n`` falls, and from then on
+   accesses to 0x000 to 0x00C and to the counters end with ``pslverr`` as described above.
+
+After the core reset
+   ``trk_ready`` and ``vtx_ready`` stay 0 for at least the first three rising ``clk`` edges after
+   ``rst_n`` rises, and no beat is taken at those edges. Beats are then discarded until a beat with
+   ``_first``. The core requests the settings and starts no event until they have arrived. STATUS
+   bit 0 is still 1 in the first ``pclk`` cycle after ``rst_n`` rises. An access to 0x000 to
+   0x00C or to a counter in that cycle ends with ``pslverr``, and a STATUS read in that cycle
+   returns bits 0 and 1 set and bit 3 clear.
+
+APB reset alone
+   While ``presetn`` is low, ``pready`` and ``pslverr`` are 0 and no access completes. An access in
+   progress when ``presetn`` falls is abandoned and a write in it has no effect. The settings
+   registers return to their reset values, the counter copies to 0, and an open snapshot request
+   is abandoned. The core goes on with its settings, and events in progress are not disturbed.
+
+After the APB reset
+   ``pready`` stays 0 for at least the first three rising ``pclk`` edges after ``presetn`` rises.
+   An access presented in the first cycle after ``presetn`` rises waits with ``pready`` low and then
+   ends as any other access. A read of CUT_THRESHOLD then returns 0x0100 and a counter read
+   returns 0. The default settings are sent to the core (STATUS bit 1 reads 1 meanwhile) and
+   apply from the next event that starts after they arrive. A settings write made while that
+   transfer is open waits for it, and its value follows.
+
+A crossing cut by either reset starts again once both sides are out of reset. A settings write
+that ended without ``pslverr`` is not lost. Its value reaches the core, after the core reset if
+one intervenes.
+
+Shared resources
+================
+
+Wherever two requests can meet on one register, address or memory port, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Requests that meet
+     - Outcome
+   * - settings write while the settings crossing is open
+     - the write waits with ``pready`` low, then its crossing carries all three APB values
+   * - snapshot request while the settings crossing is open
+     - the two crossings are independent. The snapshot starts at once and either may close first
+   * - settings write while a snapshot is open
+     - ends at once and opens the settings crossing
+   * - snapshot request while a snapshot is open
+     - waits with ``pready`` low, then requests a new snapshot
+   * - APB write in the same ``pclk`` cycle as ``rst_n`` falls, or before STATUS bit 0 rises
+     - ends normally. The value is kept and reaches the core after its reset
+   * - snapshot request just before a core reset
+     - STATUS bit 2 stays 1 through the reset. The snapshot holds either the counts from before
+       the reset or, if the core had not yet copied them, the counts since the reset
+   * - counter read while a snapshot is open
+     - returns the previous snapshot. After STATUS bit 2 reads 0 all ten reads return the new one
+   * - counter increment at the copying edge
+     - it falls into this snapshot or the next. Which one is not specified
+   * - settings arriving at the core in the cycle an event's loop starts
+     - the event takes either the old or the new set, not a mix. The order is free
+   * - vertex copy reads against vertex writes (vertex memory port)
+     - the copy wins and the write waits, and ``vtx_ready`` may fall while the copy runs. The
+       copy reads a complete event while the writes go to another one, which leaves the data
+       unaffected
+   * - cut writes against pair-unit reads (cut memory port)
+     - the cut write wins and the pair unit's read waits a cycle. They use different cut banks,
+       and results are unchanged
+   * - track hand-out reads, cut read-backs and track writes in one slot (track memory port)
+     - fixed order within the slot: hand-out reads first, then cut read-backs, then writes in the
+       remaining cycles. Writes go to the free bank and do not change results. ``trk_ready`` may
+       fall while the reads take the port
+   * - results of several tiles at one edge
+     - taken into the cut in tile order, which is input order
+   * - input errors on both inputs in one cycle
+     - each counts one
+   * - core reset at an edge where a beat is offered or taken
+     - no beat is taken at an edge where ``rst_n`` is low
