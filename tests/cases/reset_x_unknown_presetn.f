@@ -1,0 +1,1 @@
++unknown_reset=presetn

@@ -1,0 +1,1 @@
++unknown_reset=rst_n
