@@ -1,0 +1,24 @@
+# SYNTHESIS
+SYNTHESIS = gatesyn
+SYNTHESIS_CMD = $(SYNTHESIS) $(PROJECT_ROOT)/tools/synth.tcl
+
+# Cells that synthesis must leave to layout: scan flops are swapped in after
+# the floorplan, and gating cells come only from the clock gate wrapper.
+SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*
+
+# LAYOUT
+LAYOUT_EXE = /usr/local/bin/laypnr
+LAYOUT_CMD = $(LAYOUT_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit
+
+# PICTURES
+# The router writes no picture, so OpenROAD draws the layout from a DEF.
+PICTURE_CMD = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+
+# SIMULATION
+SIMULATOR = poppy
+
+# EQUIVALENCE
+EQUIVALENCE = eqcheck
+
+# VERSIONS
+TOOL_VERSIONS = $(SYNTHESIS) --version; $(LAYOUT_EXE) --version; $(SIMULATOR) --version; $(EQUIVALENCE) --version
