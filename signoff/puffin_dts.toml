@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/puffin_dts/synth/puffin_dts.v"
-def = "build/puffin_dts/final/puffin_dts.def"
-gds = "build/puffin_dts/final/puffin_dts.gds"
+def = "build/puffin_dts/results/ihp-sg13g2/puffin_dts/base/6_final.def"
+gds = "build/puffin_dts/results/ihp-sg13g2/puffin_dts/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -31,3 +31,30 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# PORT BUDGETS OUTSIDE THEIR MAIN MODE
+# The data interfaces keep their functional budgets in shift mode, and the
+# scan ports take 40% of the clock period in functional mode.
+[[timing.port]]
+name = ["trk_*", "vtx_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.7]
+output_ns = [0.0, 3.7]
+
+[[timing.port]]
+name = ["cand_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = ["paddr*", "psel", "penable", "pwrite", "pwdata*", "prdata*", "pready", "pslverr"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]

@@ -3,8 +3,8 @@ design = "designs/puffin_tile.json"
 
 [files]
 synth = "build/puffin_tile/synth/puffin_tile.v"
-def = "build/puffin_tile/final/puffin_tile.def"
-gds = "build/puffin_tile/final/puffin_tile.gds"
+def = "build/puffin_tile/results/ihp-sg13g2/puffin_tile/base/6_final.def"
+gds = "build/puffin_tile/results/ihp-sg13g2/puffin_tile/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -19,3 +19,22 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# PORT BUDGETS
+# The top drives every tile input from a register and samples every output
+# in a register, so the tile keeps 30% of the period for its side of the
+# data ports. Reset and scan split the period evenly.
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[timing.port]]
+name = ["pipe_en", "bc_*", "ld_*", "min_*"]
+input_pct = [0.0, 70.0]
+output_pct = [0.0, 70.0]
+
+[[timing.port]]
+name = ["rst_n", "scan_en", "test_mode", "scan_in*", "scan_out*"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
