@@ -22,3 +22,8 @@ EQUIVALENCE = eqcheck
 
 # VERSIONS
 TOOL_VERSIONS = $(SYNTHESIS) --version; $(LAYOUT_EXE) --version; $(SIMULATOR) --version; $(EQUIVALENCE) --version
+
+# PROJECT CHECKS
+RESET_X_CMD = $(PROJECT_ROOT)/tools/reset_x.sh
+SCAN_SHIFT_CMD = $(PROJECT_ROOT)/tools/scan_shift.sh
+EQUIVALENCE_CMD = $(PROJECT_ROOT)/tools/equiv.sh
