@@ -74,3 +74,26 @@ versions:
 
 clean:
 	rm -rf $(BUILD)
+
+# PROJECT CHECKS
+.PHONY: ci reset-x scan-shift check-floorplan equiv
+
+ci:
+	scripts/ci.sh
+
+reset-x:
+	$(RESET_X_CMD) puffin_tile
+	$(RESET_X_CMD) puffin_tile --netlist build/puffin_tile/synth/puffin_tile.v
+	$(RESET_X_CMD) puffin_dts
+	$(RESET_X_CMD) puffin_dts --num-tiles 5
+	$(RESET_X_CMD) puffin_dts --num-tiles 6
+
+scan-shift:
+	$(SCAN_SHIFT_CMD) $(LEVEL)
+
+check-floorplan:
+	CHECK_LEVEL=$(LEVEL) CHECK_DEF=$(PLACED_DEF) \
+	$(PICTURE_CMD) $(PROJECT_ROOT)/scripts/check_floorplan.tcl
+
+equiv:
+	$(EQUIVALENCE_CMD) $(LEVEL)
