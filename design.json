@@ -26,14 +26,37 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.316, "target_ns": 8.316},
-    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 8.316,
+      "target_ns": 8.316
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "puffin_dts_tb",
-    "files": ["model/puffin_model_pkg.sv", "tb/puffin_dts_stimulus_pkg.sv", "tb/puffin_dts_bench.sv", "tb/puffin_dts_tb.sv"],
+    "files": [
+      "model/puffin_model_pkg.sv",
+      "tb/puffin_dts_stimulus_pkg.sv",
+      "tb/puffin_dts_bench.sv",
+      "tb/puffin_dts_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -55,10 +78,22 @@
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_1P_512x16_c2_bm_bist",
     "RM_IHPSG13_1P_256x48_c2_bm_bist",
-    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "puffin_tile"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/puffin_dts/config.mk", "sdc": ["constraints/puffin_dts.sdc"]},
-  "goal": {"figure": "bench_event_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/puffin_dts/config.mk",
+    "sdc": [
+      "constraints/puffin_dts.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_event_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -74,8 +74,9 @@ follows the fixed plan. Each row has a test or run in the project.
        the pair unit and the sorter never see it, and no ``cand_last`` is sent. An event with no
        displaced track never frees its bank, and after two of them ``trk_ready`` stays low.
      - serious
-     - An event descriptor formed at loop start travels with the results and the cut bank,
-       carries the settings snapshot and the end marker, and goes alone for an empty event.
+     - An event descriptor formed when the event's first slot starts carries the settings
+       snapshot and the track count, by which the cut knows that the event's results are
+       complete. It stays with the cut bank and goes alone for an empty event.
      - top ``+test=counts`` (0-track, 0-vertex and no-displaced events between full ones, one
        ``cand_last`` each), top ``+test=backpressure``
    * - 7
@@ -90,8 +91,9 @@ follows the fixed plan. Each row has a test or run in the project.
      - The track memory has two readers and no rule. The cut's read-backs and the next hand-out
        both want the first cycles of a slot, and the vertex copy competes with vertex writes.
      - minor
-     - Fixed order within the slot (hand-out reads, cut read-backs, writes), with ``trk_ready``
-       derived a cycle ahead. The vertex copy wins over vertex writes.
+     - Fixed order within the slot (hand-out reads, cut read-backs, writes), with a two-beat buffer
+       at each input so that ``trk_ready`` can be a register. The vertex copy wins over vertex
+       writes.
      - top ``+test=workload`` (full-rate input during the loop, with the throughput figure), top
        ``+test=random``
    * - 9

@@ -28,7 +28,7 @@ registers and all seven SRAMs. The names below are used by the locked limits and
      - Sign-off configuration and limits
    * - tile
      - ``puffin_tile``
-     - ``NUM_TILES`` copies, ``u_tile_0`` upward
+     - ``u_tile_0`` to ``u_tile_3``, then ``g_tile_4.u_tile_4`` and ``g_tile_5.u_tile_5``
      - ``signoff/puffin_tile.toml``, ``signoff/puffin_tile.limits.toml``
    * - top
      - ``puffin_dts``
@@ -37,7 +37,9 @@ registers and all seven SRAMs. The names below are used by the locked limits and
 
 The top is ``puffin_dts #(parameter int NUM_TILES = 4)`` and the tile has no parameters.
 ``NUM_TILES`` may be 4, 5 or 6. The RTL, the floorplan scripts and the benches take it as a
-parameter. Its value is set as described in `Size and NUM_TILES`_.
+parameter. Its value is set as described in `Size and NUM_TILES`_. Tiles 0 to 3 are plain
+instances, and tiles 4 and 5 sit in generate blocks that exist only for the larger tile counts,
+which gives them the hierarchical names in the table.
 
 SRAMs, clock gates and synchronizers sit behind wrapper modules:
 
@@ -76,9 +78,9 @@ There are two modes. In ``func`` both ``scan_en`` and ``test_mode`` are 0, and i
 are 1 by case analysis. Timing is met at the slow corner (1.08 V, 125 C) with OCV, and hold is also
 met at the fast corner.
 
-The two clocks meet only in the two APB crossings (settings and counter snapshot) and in the
-synchronized reset status. Each crossing is a request and acknowledge handshake whose data is held
-stable while the request is open. See `APB registers`_.
+The two clocks meet only in the two APB crossings (settings and counter snapshot) and in the core
+status bits (reset and settings held) synchronized to ``pclk``. Each crossing is a request and
+acknowledge handshake whose data is held stable while the request is open. See `APB registers`_.
 
 Resets
 ======
@@ -102,14 +104,15 @@ A core reset alone does the following:
 - The APB side sees the core in reset through a synchronizer and ends each access to the
   settings, CONTROL and counter addresses at once with ``pslverr``. The APB registers keep
   their values.
-- When the reset ends, the core requests the settings and starts no event until they arrive.
+- When the reset ends, the core starts no event until it holds settings again. The ``pclk`` side
+  sends them as soon as it sees that the core has none.
 
-An APB reset alone returns the APB registers to their reset values and clears the counter copies.
-The default settings are then sent to the core and apply from the next event that starts after
-they arrive. The core keeps running meanwhile. A crossing cut by either reset starts again once
-both sides are out of reset. ``trk_ready``, ``vtx_ready`` and ``pready`` rise no earlier than one
-cycle after their synchronized reset is released, and no port accepts a transfer while the logic
-behind it is in reset.
+An APB reset alone returns the APB registers to their reset values, and counter reads return 0 until
+the next snapshot. The default settings are then sent to the core and apply from the next event that
+starts after they arrive. The core keeps running meanwhile. A settings transfer cut by either reset
+starts again once both sides are out of reset, and a snapshot cut by an APB reset is dropped.
+``trk_ready``, ``vtx_ready`` and ``pready`` rise no earlier than one cycle after their synchronized
+reset is released, and no port accepts a transfer while the logic behind it is in reset.
 
 What each reset looks like at the ports, cycle by cycle, is given in Puffin-DTS interface,
 section Resets.
@@ -191,11 +194,13 @@ with nothing combinational in between.
    * - ``scan_en``, ``test_mode``
      - in
      - 1
-     - scan controls
+     - scan controls. ``scan_en`` drives the test enable of the clock gates, and ``test_mode`` is
+       not used by the tile's RTL
    * - ``scan_in``, ``scan_out``
      - in, out
      - 2
-     - the tile's two chains (``scan_out`` tied to 0 in the RTL)
+     - the tile's two chains, stitched in layout (``scan_in`` unused and ``scan_out`` tied to 0 in
+       the RTL)
    * - ``pipe_en``
      - in
      - 1
@@ -478,6 +483,12 @@ The latency is six clock edges from ``V`` registered to ``y1`` and ``p`` registe
 travels with the data. The module has no reset and no enable. Its registers advance at each edge
 of the clock it is given, and a caller that stalls passes it a gated clock.
 
+Some bits are known in advance and are not registered. Bit 15 of ``m`` is always 1, and the seeds
+lie between 2\ :sup:`14` and 2\ :sup:`15`, so their bit 14 is always 1 as well. Because
+``m`` ≥ 2\ :sup:`15` and ``y0`` > 2\ :sup:`14`, ``t`` lies between 2\ :sup:`14` and
+2\ :sup:`16`, and ``y0 * e`` stays below 2\ :sup:`31`, so neither ``e`` nor ``y1`` ever
+saturates. An input of 0 gives ``p`` = 0 and ``m`` = 0x8000, exactly as an input of 1 does.
+
 Chi-square datapath
 ===================
 
@@ -507,21 +518,28 @@ final adder, and no stage holds more than one multiplier level or one adder.
        ``ax = sat_u16(Cxx + 2 cx)``, ``ay = sat_u16(Cyy + 2 cy)``
      - s16, s16, u16, u16
    * - 4, 5
-     - ``tzx = (zz * Ctxtx) >> 12``, ``tzy = (zz * Ctyty) >> 12``, ``sx = dx * dx``,
-       ``sy = dy * dy``
-     - ``tzx``, ``tzy`` u16, ``sx``, ``sy`` u31
+     - ``tzx = (zz * Ctxtx) >> 12``, ``tzy = (zz * Ctyty) >> 12``
+     - u16
    * - 6
      - ``Vx = max(1, sat_u16(ax + tzx))``, ``Vy = max(1, sat_u16(ay + tzy))``
      - u16, at least 1
    * - 7 to 12
      - ``(rx, px) = recip(Vx)``, ``(ry, py) = recip(Vy)``
      - u16 and 4 bits each
+   * - 11, 12
+     - ``sx = dx * dx``, ``sy = dy * dy``
+     - u31
    * - 13, 14
      - ``kx = sx * rx``, ``ky = sy * ry``
      - u47, exact
    * - 15
      - ``chi2 = sat_u16(sat_u16(kx >> (11 + px)) + sat_u16(ky >> (11 + py)))``
      - u16
+
+The squares are formed in stages 11 and 12 rather than beside ``tzx`` and ``tzy``, so that the
+16-bit residuals travel down stages 4 to 10 instead of the 31-bit squares. The result is the same
+bit for bit. Bit 1 of a square is always 0 and bit 0 equals bit 0 of the residual, so the
+multiplier registers the square shifted right by two and the residual's bit 0 travels beside it.
 
 The final shift sets the output scale. With ``rx`` ≈ 2\ :sup:`15+px` / Vx, the term
 ``kx >> (11 + px)`` is 16 dx\ :sup:`2` / Vx. ``dx`` is in ``q`` and ``Vx`` in um\ :sup:`2`,
@@ -541,35 +559,41 @@ cycle.
    * - Stage
      - Work
    * - 0
-     - input register: ``bc_valid``, ``bc_first``, ``bc_vertex`` and the track
+     - input register: the track (132 bits, without the id) with its loaded bit, and the vertex,
+       ``bc_valid``, ``bc_first`` and the 4-bit slot position
    * - 1 to 15
      - ``puffin_chi2`` (reciprocal in stages 7 to 12)
    * - 16
      - compare and select with the minimum
 
-The pipeline registers of stages 0 to 16 advance only at edges where ``pipe_en`` is 1, through
-``puffin_clock_gate``. The tile therefore counts time in enabled edges.
+The tile has three clock gates. The pipeline gate, enabled by ``pipe_en``, clocks the vertex,
+``bc_valid``, ``bc_first`` and position registers of stage 0 and all registers of stages 1 to
+16. The track gate, enabled by ``pipe_en & bc_first``, clocks stage 0's track and loaded bit. The
+load gate, enabled by ``ld_valid``, clocks the next-track register. The tile therefore counts
+time in enabled edges, and only the next-track loaded bit runs on the free clock.
 
 Track load
-   ``ld_valid`` = 1 at an edge loads ``ld_track`` into the next-track register and sets its loaded
-   bit, whatever ``pipe_en`` is. When stage 0 captures a vertex with ``bc_first`` = 1, the
-   next-track register and its loaded bit move into the stage-0 track register and the next-track
-   loaded bit clears. If ``ld_valid`` loads a new track at the same edge, the loaded bit is set
-   instead.
+   An edge with ``ld_valid`` = 1 loads ``ld_track[131:0]`` into the next-track register, whatever
+   ``pipe_en`` is. The track id in bits [143:132] is not used by the arithmetic and is not stored.
+   The next-track loaded bit has an asynchronous reset. It is set at an edge with ``ld_valid`` = 1
+   and cleared at an edge where stage 0 takes the track (``pipe_en`` = 1 and ``bc_first`` = 1)
+   without a new load. At that edge the next-track register and its loaded bit move into stage 0.
+   A load at the same edge stays in the next-track register for the following slot.
 
 Side band
    ``bc_valid``, ``bc_first``, ``last`` and ``loaded`` travel down the pipeline with the vertex.
-   Each track field travels to the stage that uses it, so two tracks never mix in one slot. A
-   4-bit position counter is 0 at ``bc_first`` and counts the captured vertices of the slot.
-   ``last`` is position 15.
+   Each track field travels to the stage that uses it, so two tracks never mix in one slot. The
+   position counter is 0 at an enabled edge with ``bc_first`` = 1 and otherwise counts up at each
+   enabled edge, ``bc_valid`` = 0 included, wrapping from 15 to 0. ``last`` is position 15.
 
 Minimum (stage 16)
    Only vertices with ``loaded`` = 1 act. A first-of-slot vertex restarts ``min_chi2`` at 0xFFFF.
    The first valid vertex of a slot loads ``min_chi2`` and pulses ``min_update``, whatever its
    chi-square. A later valid vertex replaces the minimum, with a ``min_update`` pulse, only when
    its chi-square is strictly smaller. ``min_done`` is 1 for the result of the slot's last vertex.
-   ``min_update``, ``min_done`` and ``min_chi2`` are stage-16 registers and hold while ``pipe_en``
-   is 0.
+   For a vertex with ``loaded`` = 0, ``min_update`` and ``min_done`` go to 0 and ``min_chi2``
+   holds. ``min_update``, ``min_done`` and ``min_chi2`` are stage-16 registers and hold while
+   ``pipe_en`` is 0. The reset sets ``min_chi2`` to 0xFFFF and the two flags to 0.
 
 Latency
    The vertex captured by stage 0 at enabled edge E0 updates ``min_chi2``, ``min_update`` and
@@ -581,15 +605,16 @@ Latency
 Pipeline enable and tagging
 ===========================
 
-Tracks are dealt to the tiles in rounds. In each 16-cycle slot each tile holds one track and sees
-all 16 vertex positions of the event, one per enabled cycle, in vertex order. Positions beyond the
-event's vertex count are sent with ``bc_valid`` = 0, and ``bc_first`` marks the first cycle of
-each slot. An event takes ``ceil(tracks / NUM_TILES) * 16`` enabled cycles.
+Tracks are dealt to the tiles in slots. In each 16-cycle slot each tile holds one track and sees
+all 16 vertex positions of the event, one per enabled cycle, in vertex order. Positions at or
+beyond the event's vertex count are sent with ``bc_valid`` = 0, and ``bc_first`` marks the first
+cycle of each slot. An event takes ``ceil(tracks / NUM_TILES) * 16`` enabled cycles.
 
-The top's loop controller computes ``advance`` in each cycle. For each tile it keeps copy registers
-at the tile's west edge: ``pipe_en_q <= advance``, and ``bc_*_q`` with the slot tag load the next
-broadcast when ``advance`` is 1. The tile's ``pipe_en`` pin is ``pipe_en_q``, and the tile captures
-``bc_*_q`` at an edge where ``pipe_en_q`` is 1.
+The top's loop controller computes ``advance`` in each cycle. For each tile a port module keeps
+copy registers at the tile's west edge: ``pipe_en_q <= advance``, ``bc_*_q`` and the slot tag load
+the next broadcast when ``advance`` is 1, and ``ld_valid`` and ``ld_track`` are registered in the
+same way. The tile's ``pipe_en`` pin is ``pipe_en_q``, and the tile captures ``bc_*_q`` at an edge
+where ``pipe_en_q`` is 1.
 
 The slot position is carried to the tile results by a tag delay line of D = L + 2 = 18 registers.
 ``tag[0]`` loads beside ``bc_*_q`` when ``advance`` is 1, and ``tag[1]`` to ``tag[17]`` shift at
@@ -603,38 +628,48 @@ cycle. On a fresh ``min_update`` the tile's vertex index register takes the tag.
 ``min_done`` the slot result is ``min_chi2`` with that index, and when ``min_update`` comes in the
 same cycle the result takes the tag directly.
 
-After the last slot of an event the pipeline keeps advancing until that round's results have
-reached the cut. Slots sent then load no track and give no result. A running loop stalls
-(``advance`` = 0) in two cases:
-
-- The cut queue could not take the results of one more slot. The room check counts the results
-  still in the tiles and the extra cycle between ``pipe_en_q`` and the sampling.
-- The broadcast would reach a vertex position that the vertex copy has not yet written.
+A slot starts only at phase 0, once the hand-out reads of its tracks have all been issued and
+landed in the tile ports, and then runs sixteen advances. The results of a slot leave the tiles
+only during the slot after next, so a real slot must be followed by another slot. The loop starts
+the next real slot, waiting at the boundary while its hand-outs are in flight. When no further
+slot has been prepared, it runs a flush slot with ``bc_first`` = 1, ``bc_valid`` = 0 and no track
+loads, which carries the last results out. After a flush slot the loop idles with ``advance`` = 0
+until a real slot is ready. The slot schedule, the few cases in which a running loop stalls and
+the use of the track memory port within a slot are given in Puffin-DTS interface, section Vertex
+loop.
 
 Event intake
 ============
 
-Both inputs are valid/ready streams. Each has a two-beat buffer in front of its framing logic, and
-its ready output is a register that falls when the buffer would be full. An event is a run of
-beats from a beat with ``_first`` to a beat with ``_last``, all carrying the same ``_event``
-number. An empty event is one beat with ``_first``, ``_last`` and ``_empty`` set, and carries no
-data. The rules are:
+Both inputs are valid/ready streams. Each has a two-beat buffer in front of its framing logic. Its
+ready output is a register, reset to 0, that is 1 while the buffer holds fewer than two beats, so a
+beat offered while ready is 1 is always taken. The framing logic judges the beat at the head of the
+buffer, one beat per cycle, and writes data beats into the memory when the memory port and a free
+bank or slot allow it. An event is a run of beats from a beat with ``_first`` to a beat with
+``_last``, all carrying the same ``_event`` number. An empty event is one beat with ``_first``,
+``_last`` and ``_empty`` all set and carries no data. ``_empty`` on any other beat is ignored. The
+rules are:
 
-- After a core reset, beats are discarded until a beat with ``_first``.
+- After a core reset, beats are discarded until a beat with ``_first``. Such beats are not
+  counted.
 - A beat with ``_first``, or a beat with another event number, that arrives before ``_last``
-  discards the open partial event and counts an input error. A new beat with ``_first`` starts a
-  new event.
-- Track beats beyond 256 and vertex beats beyond 16 in one event are dropped and counted as input
-  errors. The event goes on with 256 tracks or 16 vertices and closes on its ``_last``.
+  discards the open partial event and counts an input error. The beat is then judged again with
+  no event open, so a beat with ``_first`` starts a new event.
+- Track beats beyond 256 and vertex beats beyond 16 in one event are dropped, and each counts an
+  input error. The event goes on with 256 tracks or 16 vertices and closes on its ``_last``.
 - An event starts only when the oldest complete track event and the oldest complete vertex event
   carry the same number. Otherwise the older of the two is dropped and counted as a mismatched
   event. Event ``a`` is older than ``b`` when ``(b - a) mod 4096`` lies in [1, 2047]. At a
   distance of exactly 2048 the vertex event is dropped.
 
+The pairing compares the two heads only while no paired event is waiting for its loop. The compare
+is registered, so each decision, to pair or to drop, takes two cycles.
+
 The accept numbers of one chip step by 12, since events are dealt round-robin to twelve chips.
 The 12-bit compare is therefore right for events up to 170 apart, which covers the sixteen vertex
-events that can be stored (Puffin-DTS design review, row 14). Worked examples are given in
-Puffin-DTS interface, section Event pairing.
+events that can be stored (Puffin-DTS design review, row 14). The outcome of each beat, the
+counting of input errors and worked examples of the pairing are given in Puffin-DTS interface,
+sections Events on the inputs and Event pairing.
 
 Memories
 ========
@@ -683,37 +718,47 @@ and keeps the enables short.
 
 Track memory
    The three track macros are read as one 144-bit word. They hold two banks of 256 tracks, at
-   ``bank * 256 + index``, so that event N + 1 arrives while event N is processed. A bank is freed
-   when its event's descriptor has passed the cut, or at once when its event is discarded or
-   dropped by the pairing. The feeder reads ``NUM_TILES`` tracks ahead of each slot and loads
-   them into the tiles' next-track registers over the shared ``ld_track`` bus with one
-   ``ld_valid`` per tile.
+   ``bank * 256 + index``, so that event N + 1 arrives while event N is processed. The banks are
+   filled in turn. A bank is written from its event's first beat, is queued from the event's last
+   beat, is taken when the pairing starts the event and is freed when the cut has finished the
+   event. A bank whose event is dropped by the pairing is freed at the drop, and a bank whose
+   partial event is discarded is written again by the next event. The enable, write, address and
+   data of the port are registered, so the word of a read requested in cycle c is in the read
+   register in cycle c + 3. That register drives the shared ``ld_track`` bus to the tile ports
+   and the write data of the cut memory.
 
-Slot schedule
-   The track memory port follows a fixed order within each slot: the hand-out reads for the next
-   round first, then the cut's read-backs, then writes of arriving tracks in the remaining cycles.
-   ``trk_ready`` is derived from this schedule one cycle ahead. Outside a loop, cycles not taken
-   by cut read-backs are free for writes.
+Port order
+   Hand-out reads for the next slot have priority, then the cut's read-backs, then writes of
+   arriving tracks. Outside a loop all cycles are free for writes.
 
 Vertex memory
-   The vertex macro holds sixteen events of 16 vertices at ``slot * 16 + index``. For each event
-   the feeder copies the event's vertices into a 16 x 48 broadcast register bank with a valid bit
-   per position, and broadcasts position ``c mod 16`` in cycle ``c`` of the loop. The copy may
-   overlap the previous event's last slot, overwriting only positions that slot has already sent,
-   and the first slot of its own event, which stalls at a position not yet copied. The copy's
-   reads win over vertex writes, which wait.
+   The vertex macro holds sixteen events of 16 vertices at ``slot * 16 + index``. The slots form a
+   ring and are filled in turn. A slot is written from its event's first beat and queued from its
+   last beat. When the pairing has matched an event and no copy is running, the feeder copies the
+   event's vertices, one read per cycle in vertex order, into a 16 x 48 broadcast register bank,
+   and the slot stays reserved until the copy ends. The slot of an event dropped by the pairing is
+   freed at the drop, and that of an empty event when its descriptor is formed. The broadcast in
+   the cycle with phase ``p`` is entry ``p`` of the bank, with ``bc_valid`` = 1 when ``p`` is
+   below the event's vertex count. The bank has no valid bits. The loop controller compares the
+   phase with the number of vertices copied so far. While the previous event is still in its loop,
+   the copy waits for that event's last slot and then reads only entries below the slot's current
+   phase, so that it overwrites only entries already sent. The copy's reads win over vertex
+   writes, which wait.
 
 Cut memory
    The three 64x64 macros are read as one 192-bit cut word and hold two cut banks of 32 entries at
-   ``cut_bank * 32 + n``. Cut writes take the port ahead of pair-unit reads, which wait a cycle.
+   ``cut_bank * 32 + n``. Bits [191:172] are written as 0 and read as 0. Cut writes take the port
+   ahead of pair-unit reads, which wait a cycle.
 
 Event descriptor
 ================
 
-The feeder forms a descriptor for each event at the start of its loop. It travels with the
-event's results to the cut and then with the cut bank to the pair unit and the sorter, and its end
-marker closes the event in each unit. An event with no tracks or no vertices runs no slot and
-sends its descriptor alone, so that each event frees its banks and gives one ``cand_last``.
+The loop controller forms a descriptor for each event at the phase-0 advance of the event's first
+slot, and takes the settings snapshot in the same cycle. An empty event, with no tracks or no
+vertices, runs no slot. Its descriptor is formed as soon as the core holds valid settings and its
+cut bank is free, so that the event frees its banks and gives one ``cand_last``. Every event,
+empty ones included, holds one track bank and one cut bank. Cut banks are given out in turn, and a
+new event waits until its bank is free.
 
 .. list-table::
    :header-rows: 1
@@ -727,13 +772,10 @@ sends its descriptor alone, so that each event frees its banks and gives one ``c
      - ``cand_event`` of the event's output
    * - track count
      - 9
-     - 0 to 256
-   * - vertex count
-     - 5
-     - 0 to 16
+     - 0 to 256, tells the cut when the event's results are complete
    * - track bank
      - 1
-     - freed when the descriptor has passed the cut
+     - read-back address, freed by the cut
    * - cut bank
      - 1
      - freed by the pair unit
@@ -750,35 +792,44 @@ sends its descriptor alone, so that each event frees its banks and gives one ``c
      - 16
      - settings snapshot
 
-Settings therefore change only at event boundaries. Each unit applies the snapshot of the event it
-is working on, even when the next event's loop has already started (Puffin-DTS design review,
-row 7).
+The cut stores the descriptor by cut bank and adds the displaced count ``n`` (0 to 32) when it
+closes the event. The vertex count stays with the loop controller. Settings therefore change only
+at event boundaries. Each unit applies the snapshot of the event it is working on, even when the
+next event's loop has already started (Puffin-DTS design review, row 7).
 
 Cut
 ===
 
-The cut takes the results of each slot at ``min_done``, under the descriptor of the event they
-belong to. A loaded result with ``min_chi2`` above the event's cut threshold (strictly greater) is
-displaced. The cut reads the track back from the track memory and writes it, with its minimum
-chi-square, its vertex index and its track number, into the cut bank. Results of one slot are
-taken in tile order, which is track order. The first 32 displaced tracks of an event are written
-at ``cut_bank * 32 + n``, and further ones are dropped and counted.
+The cut queue is the set of per-tile result registers in the tile ports, one entry per tile,
+enough for one slot. The cut threshold of the event being cut is compared at capture. A fresh
+``min_done`` whose ``min_chi2`` is above the threshold (strictly greater) loads the tile port's
+result register with the chi-square and vertex index and marks it pending. Results that are not
+displaced are not kept. The tiles of a slot report at the same time, so each report is one slot
+of up to ``NUM_TILES`` consecutive tracks, and the cut counts the slots to know the track numbers.
 
-When the descriptor's end marker has passed, the cut hands the pair unit a descriptor with the
-displaced count ``n`` (0 to 32) and the cut bank, by valid and ready. The pair unit returns a
-bank-free pulse when the pair loop of that bank has closed. The loop of a new event waits at its
-start until a cut bank is free.
+The pending results are read back in tile order, which is track order, one per cycle when the
+track memory port grants the request. The track word comes into the track memory's read register
+three cycles after the grant and is written from there into the cut memory in that cycle, at
+``cut_bank * 32 + n``, with its minimum chi-square, vertex index and track number. The first 32
+displaced tracks of an event are written. Further ones are cleared from the queue without a read,
+one per cycle, and counted as dropped. The cut has room when nothing is pending and no read-back
+is in flight.
+
+The cut closes an event when the results of all its tracks have arrived (at once for an empty
+event) and it has room. It then frees the event's track bank and offers the descriptor with
+``n`` to the pair unit by valid and ready. The pair unit returns a bank-free pulse for the cut
+bank after the pair loop has handed its list to the output.
 
 The pair unit reads the cut memory through a request port: ``rd_req`` with ``rd_address[5:0]``,
-and ``rd_grant`` in the same cycle. No grant is given in a cycle where the cut writes. The read
-data is registered beside the macro and is valid two cycles after the granted request.
+and ``rd_grant`` in the same cycle. No grant is given in a cycle where the cut writes. The cut
+registers the address, the macro reads, and the word is captured in the register beside the
+macro, so the pair unit takes the word in the third cycle after the grant.
 
 Pair unit
 =========
 
 The pair unit walks all pairs ``i < j`` of the event's ``n`` displaced tracks in the order
-``i = 0 .. n-2``, ``j = i+1 .. n-1``. It loads track ``i`` and then reads track ``j`` each cycle,
-one pair per cycle. For each pair it finds the closest-approach z,
+``i = 0 .. n-2``, ``j = i+1 .. n-1``. For each pair it finds the closest-approach z,
 ``z* = -(dx0 dtx + dy0 dty) / (dtx^2 + dty^2)``, and the chi-square of the separation at ``z*``
 against the summed covariance of both tracks. ``puffin_pair_math`` computes, for cut entries
 ``i`` and ``j``:
@@ -814,20 +865,72 @@ against the summed covariance of both tracks. ``puffin_pair_math`` computes, for
 
 A rejected pair is counted and is not a candidate. Its reciprocal input is forced to 1 only to
 keep the reciprocal's operand legal. A pair is a candidate when it is not rejected and its
-chi-square is below the event's pair threshold (strictly less). With 32 displaced tracks the loop
-has 496 pairs, 32 loads and up to 32 cut write cycles, about 560 cycles. The pair loop of event
-N therefore hides under the vertex loop of event N + 1.
+chi-square is below the event's pair threshold (strictly less).
+
+The pair arithmetic takes 27 edges from the pair unit's registers (track ``i`` and the read
+register holding track ``j``) to its result registers. All its registers, the reciprocal and the
+chi-square included, sit behind one clock gate that is enabled while a pair enters or is in
+flight.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Stage
+     - Work
+   * - 1
+     - separations and summed covariances
+   * - 2
+     - partial products of ``nx``, ``ny``, ``qx``, ``qy``
+   * - 3
+     - sums for ``num`` and ``den16``, with ``den16`` = 0 forced to 1 for the reciprocal
+   * - 4
+     - negation of the numerator and the near-parallel test
+   * - 4 to 9
+     - reciprocal
+   * - 10
+     - four 16 x 8 partial products of ``num * y1``
+   * - 11
+     - 46-bit sum
+   * - 12
+     - shift and saturation giving ``zs``, which is the chi-square's stage 0
+   * - 13 to 27
+     - chi-square
+
+The parallel limit is read in stage 4, so the pair unit holds its descriptor until the pipeline is
+empty.
+
+The pair loop has three states. In idle ``event_ready`` is 1, and an accepted descriptor starts the
+loop, or goes straight to close when ``n`` is below 2. In the loop the read request is held high
+throughout. The unit loads track ``i`` and then reads tracks ``j = i+1 .. n-1``, one pair per
+granted read. A refused request repeats the same address in the next cycle. In close the unit
+waits until no read is in flight and the pair arithmetic is empty. It then moves the sorter's
+list into the output bank in a cycle with ``cand_valid`` = 0, and the bank-free pulse follows in
+the next cycle.
+
+With 32 displaced tracks the loop has 31 loads and 496 pairs, 527 request cycles. When all
+requests are granted, the bank-free pulse comes about 560 cycles after the edge that accepted the
+descriptor. Each refused request adds a cycle. The pair loop of event N therefore hides under the
+vertex loop of event N + 1.
 
 Sorter and output
 =================
 
-The sorter keeps an 8-entry list ordered by chi-square, smallest first. Candidates are inserted
-one per cycle, and on equal chi-square the earlier pair in walk order stays first. At the end of
-the pair loop the list moves to the output bank, waiting while the bank is busy. The wait holds
-the pair unit and its cut bank. The bank is sent as up to eight beats, best first, with
+The sorter keeps an 8-entry list ordered by chi-square, smallest first. A pair result is inserted
+when it is valid, not rejected and below the pair threshold. It goes in front of the first entry
+that is empty or has a strictly larger chi-square, so that on equal chi-square the earlier pair in
+walk order stays first. The entry pushed past the eighth is lost, and a pair equal to or worse
+than all eight entries is dropped.
+
+At the move the list goes to the output bank and is cleared. The first beat has ``cand_empty`` = 1
+when the list was empty and ``cand_last`` = 1 when it held fewer than two entries. The bank is sent
+as up to eight beats, best first, in consecutive cycles while ``cand_ready`` is 1, with
 ``cand_last`` on the last. An event with no candidate sends one beat with ``cand_empty`` = 1,
 ``cand_last`` = 1 and ``cand_data`` = 0. This includes empty events and events with fewer than two
-displaced tracks. ``cand_event`` carries the descriptor's event number on each beat.
+displaced tracks. ``cand_event`` carries the descriptor's event number on each beat. The move
+waits for ``cand_valid`` = 0, so at least one idle cycle separates two events on the output, and
+after the last beat the data registers hold their values. The wait holds the pair unit and its
+cut bank.
 
 Events dropped by the pairing or discarded as input errors give no output. Each event that
 starts gives one ``cand_last``.
@@ -872,8 +975,8 @@ addresses, unaligned ones included, read 0 and ignore writes, without an error. 
      - STATUS
      - r
      -
-     - bit 0 core in reset, bit 1 settings crossing open, bit 2 snapshot open, bit 3 settings
-       applied by the core since its reset
+     - bit 0 core in reset, bit 1 settings transfer pending or open, bit 2 snapshot open, bit 3
+       core holds settings received since its reset
    * - 0x020
      - EVENTS
      - r
@@ -883,7 +986,7 @@ addresses, unaligned ones included, read 0 and ignore writes, without an error. 
      - TRACKS
      - r
      - 0
-     - track beats accepted into an event
+     - track beats written into the track memory
    * - 0x028
      - DISPLACED
      - r
@@ -923,30 +1026,42 @@ addresses, unaligned ones included, read 0 and ignore writes, without an error. 
      - STALLS
      - r
      - 0
-     - cycles with ``advance`` = 0 inside a loop
+     - cycles in which a running vertex loop holds
 
-The counters count in the core domain from one-bit pulses and wrap at 32 bits. The registers at
-0x020 to 0x044 are ``pclk`` copies of the last snapshot. The three thresholds have the
-chi-square format, and the parallel limit the format of ``den16``.
+The counters count in the core domain from one-bit pulses, which are registered once on their
+way, and wrap at 32 bits. The registers at 0x020 to 0x044 are ``pclk`` copies of the last
+snapshot. The three thresholds have the chi-square format, and the parallel limit the format of
+``den16``.
 
 Settings crossing
-   A write to 0x000, 0x004 or 0x008 starts a crossing of all three settings to ``clk``. The
-   ``pclk`` side loads its held data register when it raises the request, and the ``clk`` side
-   loads the core's settings register when it sees the request, then acknowledges. Both data
-   registers have no asynchronous reset. A settings write that arrives while the crossing is open
-   waits with ``pready`` low. The core takes the settings into the next descriptor it forms.
+   The three settings cross to ``clk`` together by a four-phase request and acknowledge
+   handshake. The ``pclk`` side starts a transfer when the handshake is idle and either a send is
+   pending or the core's ``settings_valid``, seen through a synchronizer, is 0. The send flag is
+   set by each settings write and by the APB reset, and is cleared by the start. A write that ends
+   at the same edge as a start keeps the flag set, so its value follows in the next transfer. The
+   held word has no reset and loads only at the start. The ``clk`` side loads the core's settings
+   registers, which have no reset either, when it sees the synchronized request high and its own
+   acknowledge low, and raises the acknowledge. ``settings_valid`` is set at the first capture
+   and cleared only by the core reset. After a core reset the ``pclk`` side starts a transfer at
+   once, or keeps the one it has open, and ``settings_valid`` rises about three ``clk`` cycles
+   after the core's synchronized reset is released. The core takes its settings into the next
+   descriptor it forms.
 
 Snapshot crossing
-   A write of 1 to CONTROL bit 0 starts the snapshot crossing in the same way. A CONTROL write
-   that arrives while the snapshot is open waits with ``pready`` low. The two crossings are
-   independent, and neither waits for the other. The ``clk`` side
-   copies all ten counters at one edge into held registers without asynchronous reset, then
-   acknowledges, and the ``pclk`` side loads its counter copies from them.
+   A write of 1 to CONTROL bit 0 raises the snapshot request. The ``clk`` side copies all ten
+   counters at one edge into held registers without reset, then acknowledges. The ``pclk`` side
+   copies the held values into its ten counter copies, also without reset, in the first cycle in
+   which it sees the acknowledge, and drops the request. A flag reset by ``presetn`` and set by
+   that copy makes counter reads return 0 until the first snapshot after an APB reset. An APB
+   reset drops an open snapshot request. A settings write waits while its crossing is busy and a
+   CONTROL write while the snapshot is open, and neither crossing waits for the other.
 
 Core reset status
-   The core's reset state is synchronized to ``pclk`` by ``puffin_sync`` and shown in STATUS
-   bit 0. While it is set, any access to 0x000 to 0x00C or to the counters ends at once with
-   ``pslverr`` = 1, reads return 0 and writes are ignored. STATUS reads always succeed.
+   The core's synchronized reset is synchronized again to ``pclk`` and shown in STATUS bit 0,
+   together with the core's ``settings_valid`` in bit 3. While bit 0 is set, an aligned access to
+   0x000 to 0x00C or to 0x020 to 0x044 ends in its first access cycle with ``pslverr`` = 1. A read
+   returns 0 and a write is ignored. STATUS reads and accesses to other addresses do not see the
+   core's reset.
 
 The access timing and the outcome of each meeting of requests are given in Puffin-DTS interface,
 sections APB accesses and Shared resources.
@@ -977,13 +1092,16 @@ Placed timing
 Throughput
    Twelve chips share the 1 MHz first-level accept rate, so one chip gets an event every 12 us,
    1,442 core cycles. The vertex loop of a full event takes 1,024 cycles with four tiles, 832 with
-   five and 688 with six, plus the cycles between loops for the vertex copy and the pipeline. The
-   top bench's workload run must show at most 1,442 cycles per event at the output.
+   five and 688 with six. The next event's hand-outs and vertex copy run during the last slot of
+   the event before, so consecutive loops follow without idle cycles. In a simulation of
+   back-to-back full events the output gave one event every 1,024, 832 and 688 cycles with four,
+   five and six tiles. The top bench's workload run must show at most 1,442 cycles per event at
+   the output.
 
 Memory port use
    For a full event with four tiles the track memory sees 256 writes, 256 hand-out reads and at
    most 32 cut read-backs, 544 of the loop's 1,024 cycles. The cut memory sees at most 32 writes and
-   528 reads. The vertex memory sees 16 writes and 16 copy reads.
+   527 reads. The vertex memory sees 16 writes and 16 copy reads.
 
 Area estimate
    The first estimate, which the first placement replaces, is 18,000 cells for the tile and 16,000
@@ -991,7 +1109,8 @@ Area estimate
    about 0.34 mm\ :sup:`2` of cells and 0.55 mm\ :sup:`2` at 62% utilization. Four tiles,
    0.57 mm\ :sup:`2` of SRAM, about 0.55 mm\ :sup:`2` for the top's logic, and the macro rows'
    unused length, channels and halos come to roughly 4.5 mm\ :sup:`2`, near 2.4 x 1.9 mm, with a
-   tile of about 1,700 x 320 um.
+   tile of about 1,700 x 320 um. The first synthesis of the tile gave about 21,000 cells, 2,269
+   of them flops.
 
 Size and NUM_TILES
 ==================
@@ -1091,6 +1210,13 @@ The specification and a reference model in SystemVerilog come before the RTL. Tw
 benches, one for the tile and one for the top, are written from the specification by a different
 author from the RTL and compare each result with the model bit for bit. Each fault in the
 Puffin-DTS design review has a test or run.
+
+The model, ``puffin_model_pkg``, takes an event and its settings snapshot and gives the candidate
+beats and the counts DISPLACED, DROPPED, PAIRS, REJECTED and CANDIDATES of that event. DISPLACED
+counts only the tracks written to the cut memory (at most 32), and CANDIDATES the non-empty beats
+(at most 8). Its reciprocal takes an input of 0 as 1, as the hardware does. A track without a
+valid vertex gets the minimum 0xFFFF at index 0 and is not displaced, a case that cannot occur in
+an event that runs a loop.
 
 .. list-table:: Tile bench
    :header-rows: 1
