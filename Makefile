@@ -26,14 +26,25 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(BUILD) -f $(FLOW_HOME)/Makefile \
   SDC_MODE=flow \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts route finish def image timing versions clean
+.PHONY: synth floorplan place cts route finish def image timing views versions clean
 
 # SYNTHESIS
 synth: $(NETLIST)
 
-$(NETLIST): $(VERILOG_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk flow/$(LEVEL)/config.mk
+# The parameters are kept in a file that changes only with them, so that a
+# new NUM_TILES makes the netlist stale.
+SYNTH_PARAMETER_FILE = $(SYNTH_DIR)/parameters
+
+$(SYNTH_PARAMETER_FILE): FORCE
+	mkdir -p $(SYNTH_DIR)
+	echo '$(SYNTH_PARAMETERS)' | cmp -s - $@ || echo '$(SYNTH_PARAMETERS)' > $@
+
+FORCE:
+
+$(NETLIST): $(VERILOG_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk flow/$(LEVEL)/config.mk $(SYNTH_PARAMETER_FILE)
 	mkdir -p $(SYNTH_DIR)
 	SDC_MODE=flow \
+	SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
 	SYNTH_DIR=$(SYNTH_DIR) \
 	SYNTH_LIB_FILES="$(TIMING_SLOW_LIBS)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
@@ -67,6 +78,47 @@ timing: place
 	SDC_MODE=func ODB_FILE=$(RESULTS)/3_place.odb REPORT_FILE=$(BUILD)/place_timing.txt \
 	$(LAYOUT_CMD) $(PROJECT_ROOT)/flow/common/report_place.tcl
 	head -17 $(BUILD)/place_timing.txt
+
+# BLOCK VIEWS
+# The abstract, the GDS and a Liberty view per corner, for the level above.
+# Each corner is written in a session of its own. VIEW_STAGE=place writes the
+# abstract and the timing views from the placed block instead, with estimated
+# wires and ideal clocks, for checks that run before the block is routed.
+VIEW_STAGE ?= final
+VIEWS_DIR ?= $(BUILD)/views
+VIEW_CORNERS = slow fast typical
+VIEW_LIBS_slow = $(TIMING_SLOW_LIBS)
+VIEW_LIBS_fast = $(TIMING_FAST_LIBS)
+VIEW_LIBS_typical = $(TIMING_TYPICAL_LIBS)
+ifeq ($(VIEW_STAGE),place)
+VIEW_ODB = $(RESULTS)/3_place.odb
+VIEW_SPEF =
+VIEW_FILES = $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib)
+else
+VIEW_ODB = $(RESULTS)/6_final.odb
+VIEW_SPEF = $(RESULTS)/6_final.spef
+VIEW_FILES = $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).gds \
+  $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib)
+endif
+
+views: $(VIEW_FILES)
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEW_ODB) $(LEVEL_SDC_FILE) flow/common/write_views.tcl
+	mkdir -p $(VIEWS_DIR)/logs
+	SDC_MODE=views VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" \
+	ODB_FILE=$(VIEW_ODB) SPEF_FILE=$(VIEW_SPEF) VIEW_LIB_FILE=$@ \
+	$(LAYOUT_CMD) $(PROJECT_ROOT)/flow/common/write_views.tcl > $(VIEWS_DIR)/logs/$*.log 2>&1 \
+	  || (tail -20 $(VIEWS_DIR)/logs/$*.log; exit 1)
+
+$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(VIEW_ODB) flow/common/write_abstract.tcl
+	mkdir -p $(VIEWS_DIR)/logs
+	ODB_FILE=$(VIEW_ODB) VIEW_LEF_FILE=$@ \
+	$(LAYOUT_CMD) $(PROJECT_ROOT)/flow/common/write_abstract.tcl > $(VIEWS_DIR)/logs/abstract.log 2>&1 \
+	  || (tail -20 $(VIEWS_DIR)/logs/abstract.log; exit 1)
+
+$(VIEWS_DIR)/$(DESIGN_NAME).gds: $(RESULTS)/6_final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
 
 # TOOLS
 versions:

@@ -26,6 +26,20 @@ step() {
   tail -n 12 "$log"
 }
 
+# The floorplan check must fail on the bad settings, on exactly the two
+# targets that they break: a routing layer above the plan and a missing chain.
+floorplan_bad_case() {
+  local report=$OUT/floorplan_bad_case.txt
+  if CHECK_SETTINGS=tests/cases/floorplan_bad_settings.mk make check-floorplan "$@" > "$report" 2>&1; then
+    cat "$report"
+    echo "the floorplan check passed the bad settings"
+    return 1
+  fi
+  cat "$report"
+  grep -q "^FAIL routing_layers" "$report" && grep -q "^FAIL scan_chains" "$report" \
+    && [ "$(grep -c "^FAIL" "$report")" -eq 2 ]
+}
+
 # FUNCTION
 step tile_function signoff run signoff/puffin_tile.toml --only lock,design,bench,mutants -j "$THREADS" --out "$OUT/tile_function"
 step top_function signoff run signoff/puffin_dts.toml --only lock,design,bench,mutants -j "$THREADS" --out "$OUT/top_function"
@@ -37,9 +51,18 @@ step tile_equivalence make equiv LEVEL=puffin_tile
 step reset_x make reset-x
 step tile_early signoff run signoff/puffin_tile.toml --early build/puffin_tile/puffin_tile_placed.def --out "$OUT/tile_early"
 
-# TOP CONSTRAINTS ON ITS NETLIST
-step top_synth make synth LEVEL=puffin_dts NUM_CORES="$THREADS"
-step top_early signoff run signoff/puffin_dts.toml --early build/puffin_dts/synth/puffin_dts.v --out "$OUT/top_early"
+# TILE VIEWS FROM ITS PLACEMENT
+# CI does not route the tile. The top reads views written from the placed
+# tile instead, with estimated wires and ideal clocks.
+TILE_VIEWS=build/puffin_tile/views_placed
+step tile_views make views LEVEL=puffin_tile VIEW_STAGE=place VIEWS_DIR="$PWD/$TILE_VIEWS" NUM_CORES="$THREADS"
+
+# TOP THROUGH PLACEMENT
+step top_synth make synth LEVEL=puffin_dts TILE_VIEWS="$PWD/$TILE_VIEWS" NUM_CORES="$THREADS"
+step top_early signoff run signoff/puffin_dts.toml --early build/puffin_dts/synth/puffin_dts.v -D tile_views="$TILE_VIEWS" --out "$OUT/top_early"
+step top_place make def LEVEL=puffin_dts TILE_VIEWS="$PWD/$TILE_VIEWS" NUM_CORES="$THREADS"
+step top_floorplan_targets make check-floorplan LEVEL=puffin_dts TILE_VIEWS="$PWD/$TILE_VIEWS"
+step floorplan_bad_case floorplan_bad_case LEVEL=puffin_dts TILE_VIEWS="$PWD/$TILE_VIEWS"
 
 if [ -n "$failures" ]; then
   echo "failed:$failures"

@@ -1,6 +1,12 @@
 include = "signoff/puffin_dts.limits.toml"
 design = "design.json"
 
+# The tile's views come from its routed layout (make views LEVEL=puffin_tile).
+# Checks that run before the tile is routed point tile_views at views written
+# from its placement (VIEW_STAGE=place).
+[vars]
+tile_views = "build/puffin_tile/views"
+
 [files]
 synth = "build/puffin_dts/synth/puffin_dts.v"
 def = "build/puffin_dts/results/ihp-sg13g2/puffin_dts/base/6_final.def"
@@ -25,6 +31,12 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "puffin_tile"
+lef = "$tile_views/puffin_tile.lef"
+gds = "$tile_views/puffin_tile.gds"
+lib = { slow = "$tile_views/puffin_tile_slow.lib", typical = "$tile_views/puffin_tile_typical.lib", fast = "$tile_views/puffin_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

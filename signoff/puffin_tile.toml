@@ -20,6 +20,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["ld_track[132]", "ld_track[133]", "ld_track[134]", "ld_track[135]",
+         "ld_track[136]", "ld_track[137]", "ld_track[138]", "ld_track[139]",
+         "ld_track[140]", "ld_track[141]", "ld_track[142]", "ld_track[143]",
+         "test_mode"]
+reason = "the top keeps the track identifier in its own track memory, and test_mode is a tile port by the interface but acts only on the top's reset synchronizers"
+
 # PORT BUDGETS
 # The top drives every tile input from a register and samples every output
 # in a register, so the tile keeps 30% of the period for its side of the
