@@ -1,0 +1,63 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are at the slow corner (setup) and the fast
+corner (hold), in func mode unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - ``tile_01_first_placement``
+     - tile
+     - placement
+     - +0.841
+     - 0
+     - +0.046 (ideal clocks)
+     - n/a
+     - n/a
+     - 331,326
+   * - ``tile_02_placement_at_62``
+     - tile
+     - placement
+     - +1.050
+     - 0
+     - +0.035 (ideal clocks)
+     - n/a
+     - n/a
+     - 330,564
+   * - ``tile_02_placement_at_62``
+     - tile
+     - detailed route (flow mode)
+     - +0.58
+     - 0
+     - +0.04
+     - 0
+     - 0
+     - 330,564 before the tree
+   * - ``top_01_first_placement``
+     - top
+     - placement (stand-in tile view and SDC)
+     - +0.821
+     - 0
+     - -0.232 (ideal clocks)
+     - n/a
+     - n/a
+     - 1,128,000 (own cells)
+   * - ``top_02_placement_on_tile_views``
+     - top
+     - placement
+     - +0.738
+     - 0
+     - -0.290 (ideal clocks)
+     - n/a
+     - n/a
+     - 1,129,480 (own cells)
