@@ -26,7 +26,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(BUILD) -f $(FLOW_HOME)/Makefile \
   SDC_MODE=flow \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts route finish def image timing views versions clean
+.PHONY: synth floorplan place cts grt route finish def image timing views versions clean
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -61,7 +61,7 @@ $(RESULTS)/1_2_yosys.v: $(NETLIST)
 	cp $(SDC_FILE) $(RESULTS)/1_2_yosys.sdc
 
 # LAYOUT STAGES
-floorplan place cts route finish: $(RESULTS)/1_2_yosys.v
+floorplan place cts grt route finish: $(RESULTS)/1_2_yosys.v
 	$(FLOW_MAKE) $@
 
 # PLACED VIEWS
@@ -149,3 +149,13 @@ check-floorplan:
 
 equiv:
 	$(EQUIVALENCE_CMD) $(LEVEL)
+
+# README PICTURE
+# A small picture of the placed top at 4 um a pixel, committed as
+# doc/images/puffin_dts_placed.png.
+.PHONY: readme-image
+readme-image:
+	mkdir -p doc/images
+	DEF_FILE=$(PLACED_DEF) IMAGE_FILE=$(PROJECT_ROOT)/doc/images/$(DESIGN_NAME)_placed.png IMAGE_RESOLUTION=4 \
+	TECH_LEF=$(KIT_DIR)/lef/sg13g2_tech.lef SC_LEF=$(KIT_DIR)/lef/sg13g2_stdcell.lef \
+	$(PICTURE_CMD) $(PROJECT_ROOT)/flow/common/picture.tcl

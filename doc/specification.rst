@@ -1124,8 +1124,48 @@ pads and repair add about 10% at placement and could move the choice by one tile
 3. ``NUM_TILES`` is set to the value whose placed total, ``NUM_TILES`` tiles plus the top's
    cells, comes nearest 88,000.
 
-The table of synthesized and placed cells per level, with the ratios and the chosen
-``NUM_TILES``, follows from the first placement.
+The first placements (run records ``tile_02_placement_at_62`` and
+``top_02_placement_on_tile_views``) gave these counts. Placed cells include scan flops, clock
+gates, ties and placement repair, before the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized cells
+     - Placed cells
+     - Placed / synthesized
+   * - tile
+     - 20,880
+     - 22,141
+     - 1.060
+   * - top's own logic
+     - 47,171
+     - 54,628
+     - 1.158
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_TILES``
+     - Placed total
+     - Distance from 88,000
+   * - 4
+     - 143,192
+     - +55,192
+   * - 5
+     - 165,333 (estimate)
+     - +77,333
+   * - 6
+     - 187,474 (estimate)
+     - +99,474
+
+``NUM_TILES`` is therefore 4, the smallest count allowed. The placed total misses the size target
+by 63%, because the top's own logic is 3.4 times its estimate of 16,000 cells. The pair unit alone
+holds a second chi-square datapath with its fifteen multipliers, the pair front end with seven
+more, a 132-bit delay line of eleven stages and a 27-stage tag line (6,649 of the top's 11,568
+flops). The estimate for five and six tiles adds one placed tile each and leaves the top as
+placed. The miss is listed as open.
 
 Floorplan
 =========

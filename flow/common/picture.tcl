@@ -7,4 +7,8 @@ if {[info exists ::env(ADDITIONAL_LEFS)]} {
   }
 }
 read_def $::env(DEF_FILE)
-save_image -resolution 1.0 $::env(IMAGE_FILE)
+set resolution 1.0
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+  set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(IMAGE_FILE)
