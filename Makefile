@@ -120,6 +120,20 @@ $(VIEWS_DIR)/$(DESIGN_NAME).gds: $(RESULTS)/6_final.gds
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
+# STAGE TABLE
+# Worst register-to-register path of each tile stage, from a routed layout
+# and its SPEF at the slow corner in func mode.
+STAGE_TABLE_ODB ?= $(RESULTS)/6_final.odb
+STAGE_TABLE_SPEF ?= $(RESULTS)/6_final.spef
+STAGE_TABLE_FILE ?= $(BUILD)/stage_table.rst
+
+.PHONY: stage-table
+stage-table:
+	mkdir -p $(dir $(STAGE_TABLE_FILE))
+	SDC_MODE=func ODB_FILE=$(STAGE_TABLE_ODB) SPEF_FILE=$(STAGE_TABLE_SPEF) REPORT_FILE=$(STAGE_TABLE_FILE) \
+	TECH_LEF=$(KIT_DIR)/lef/sg13g2_tech.lef SC_LEF=$(KIT_DIR)/lef/sg13g2_stdcell.lef \
+	$(LAYOUT_CMD) $(PROJECT_ROOT)/scripts/stage_table.tcl
+
 # TOOLS
 versions:
 	$(TOOL_VERSIONS)
