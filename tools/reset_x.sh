@@ -38,7 +38,8 @@ for name in json.load(open(sys.argv[1] + "/design.json"))["files"]:
 mapfile -t MEMORY_FILES < <(python3 -c '
 import json, sys
 for macro in json.load(open(sys.argv[1] + "/design.json"))["macros"]:
-    print(sys.argv[2] + "/" + macro + ".v")
+    if macro.startswith("RM_IHPSG13_"):
+        print(sys.argv[2] + "/" + macro + ".v")
 ' "$ROOT" "$SRAM_MODELS")
 MEMORY_FILES+=("$SRAM_MODELS/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
 
