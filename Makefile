@@ -142,10 +142,7 @@ clean:
 	rm -rf $(BUILD)
 
 # PROJECT CHECKS
-.PHONY: ci reset-x scan-shift check-floorplan equiv
-
-ci:
-	scripts/ci.sh
+.PHONY: reset-x scan-shift check-floorplan equiv
 
 reset-x:
 	$(RESET_X_CMD) puffin_tile

@@ -51,8 +51,7 @@ and equivalence tools and their versions are listed in [tools/](tools/README.rst
 
 - `make synth|floorplan|place|cts|route|finish LEVEL=puffin_tile|puffin_dts` builds a level stage
   by stage in `build/LEVEL/`. The top reads the tile's views from `make views LEVEL=puffin_tile`.
-- `.ci/run` is the test command. It installs what is missing and runs `make ci`
-  (`scripts/ci.sh`): both levels' function checks with mutants, the tile through placement with its
+- `.ci/run` is the test command. It installs what is missing and runs `scripts/ci.sh`: both levels' function checks with mutants, the tile through placement with its
   floorplan targets, equivalence and early constraint checks, the four-state reset simulations,
   and the top through placement with its floorplan targets.
 - `signoff run signoff/puffin_tile.toml` and `signoff run signoff/puffin_dts.toml` run the whole
