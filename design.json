@@ -69,7 +69,9 @@
       "+test=settings",
       "+test=pairing",
       "+test=backpressure",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=near_cut"
     ]
   },
   "spec": "doc/specification.rst",
