@@ -41,8 +41,8 @@ floorplan_bad_case() {
 }
 
 # FUNCTION
-step tile_function signoff run signoff/puffin_tile.toml --only lock,design,bench,mutants -j "$THREADS" --out "$OUT/tile_function"
-step top_function signoff run signoff/puffin_dts.toml --only lock,design,bench,mutants -j "$THREADS" --out "$OUT/top_function"
+step tile_function signoff run signoff/puffin_tile.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$OUT/tile_function"
+step top_function signoff run signoff/puffin_dts.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$OUT/top_function"
 
 # TILE THROUGH PLACEMENT
 step tile_place make def LEVEL=puffin_tile NUM_CORES="$THREADS"
