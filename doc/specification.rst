@@ -1305,8 +1305,12 @@ an event that runs a loop.
        vertex events
    * - ``+test=backpressure``
      - ``cand_ready`` patterns, output unchanged
-   * - ``+test=random``
-     - random traffic, gaps and settings against the model
+   * - ``+test=random`` (seeds 1 and 2)
+     - random traffic, gaps and settings against the model, with a reset of either domain or both
+       in mid-traffic
+   * - ``+test=near_cut``
+     - tracks whose minimum lies near the cut threshold, for four thresholds, with exact displaced
+       and dropped counts
 
 Sign-off is the installed ``signoff`` command, configured in ``signoff/`` for each level. It
 checks the benches on the RTL and netlists, coverage and mutants, equivalence, clock-domain
@@ -1314,8 +1318,8 @@ crossings, timing in both modes at both corners with extracted parasitics and 5%
 electrical rules, placement, routing, antennas, the power grid, static IR drop, DRC and LVS. Its
 goal ``bench_event_cycles`` holds the workload run's figure to 1,442 cycles.
 
-CI runs on every landing. It runs the sign-off's lock, design and bench checks, with mutants once
-the benches pass and coverage from RTL freeze, and its early checks on each level. It also runs the
+CI runs on every landing. It runs the sign-off's lock, design, bench, coverage and mutant checks,
+and its early checks on each level. It also runs the
 flow through global placement with an equivalence check of that netlist against the RTL, the check
 for unconnected supplies, and the floorplan target check script, which holds the placed design
 and the flow settings to the floorplan and scan targets.
