@@ -161,6 +161,29 @@ check-floorplan:
 equiv:
 	$(EQUIVALENCE_CMD) $(LEVEL)
 
+# FLAT TIMING
+# The routed top with each tile's routed netlist and parasitics in place of
+# its view, one corner a session: setup at slow, hold at fast. Sign-off's
+# netlist and extraction of a level are taken where its run matches the
+# layout, else the flow's. Needs LEVEL=puffin_dts.
+FLAT_DIR = $(PROJECT_ROOT)/build/flat
+TILE_RESULTS ?= $(PROJECT_ROOT)/build/puffin_tile/results/$(PLATFORM)/puffin_tile/base
+TOP_SIGNOFF_DIR ?= $(PROJECT_ROOT)/build/signoff/puffin_dts
+TILE_SIGNOFF_DIR ?= $(PROJECT_ROOT)/build/signoff/puffin_tile
+FLAT_LIBS_slow = $(filter-out $(TILE_SLOW_LIB),$(TIMING_SLOW_LIBS))
+FLAT_LIBS_fast = $(filter-out $(TILE_FAST_LIB),$(TIMING_FAST_LIBS))
+flat_corner = (FLAT_CORNER=$(1) FLAT_LIBS="$(FLAT_LIBS_$(1))" FLAT_SDC=$(SDC_FILE) FLAT_DIR=$(FLAT_DIR) \
+  TOP_RESULTS=$(RESULTS) TILE_RESULTS=$(TILE_RESULTS) \
+  TOP_SIGNOFF_DIR=$(TOP_SIGNOFF_DIR) TILE_SIGNOFF_DIR=$(TILE_SIGNOFF_DIR) \
+  $(LAYOUT_CMD) $(PROJECT_ROOT)/scripts/flat_timing.tcl > $(FLAT_DIR)/$(1).log 2>&1; \
+  code=$$?; grep -E '^(PASS|FAIL)|FLW-098[2479]|ERROR|^Error' $(FLAT_DIR)/$(1).log; exit $$code)
+
+.PHONY: flat-timing
+flat-timing:
+	$(if $(filter puffin_dts,$(DESIGN_NAME)),,$(error flat-timing needs LEVEL=puffin_dts))
+	mkdir -p $(FLAT_DIR)
+	$(call flat_corner,slow); slow=$$?; $(call flat_corner,fast) && [ $$slow -eq 0 ]
+
 # README PICTURE
 # A small picture of the placed top at 4 um a pixel, committed as
 # doc/images/puffin_dts_placed.png.
