@@ -193,3 +193,17 @@ readme-image:
 	DEF_FILE=$(PLACED_DEF) IMAGE_FILE=$(PROJECT_ROOT)/doc/images/$(DESIGN_NAME)_placed.png IMAGE_RESOLUTION=4 \
 	TECH_LEF=$(KIT_DIR)/lef/sg13g2_tech.lef SC_LEF=$(KIT_DIR)/lef/sg13g2_stdcell.lef \
 	$(PICTURE_CMD) $(PROJECT_ROOT)/flow/common/picture.tcl
+
+# CHIP GRID FEED POINTS
+# Writes the sign-off's power sources for a chip grid at FEED_PITCH and checks
+# the static drop of the routed top with them. The pitch is derived in the
+# integration notes.
+FEED_PITCH ?= 100
+.PHONY: feed-points
+feed-points:
+	mkdir -p $(BUILD)/feed_points
+	FEED_PITCH=$(FEED_PITCH) FEED_DIR=$(BUILD)/feed_points \
+	SIGNOFF_CONFIG=$(PROJECT_ROOT)/signoff/$(DESIGN_NAME).toml \
+	ODB_FILE=$(RESULTS)/6_final.odb FINAL_SDC_FILE=$(RESULTS)/6_final.sdc SPEF_FILE=$(RESULTS)/6_final.spef \
+	TILE_REPORT=$(PROJECT_ROOT)/build/puffin_tile/logs/$(PLATFORM)/puffin_tile/base/6_report.json \
+	$(LAYOUT_CMD) $(PROJECT_ROOT)/scripts/feed_points.tcl
