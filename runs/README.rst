@@ -61,3 +61,57 @@ corner (hold), in func mode unless the row says otherwise.
      - n/a
      - n/a
      - 1,129,480 (own cells)
+   * - ``top_03_clock_tree``
+     - top
+     - placement
+     - +0.752
+     - 0
+     - -0.270 (ideal clocks)
+     - n/a
+     - n/a
+     - 1,132,743 (own cells)
+   * - ``top_03_clock_tree``
+     - top
+     - clock tree and repair (flow mode)
+     - +0.21
+     - 0
+     - +0.10
+     - n/a
+     - n/a
+     - 1,178,948 (own cells)
+   * - ``top_04_tile_diodes``
+     - top
+     - global route, diodes against the tile edge
+     - n/a
+     - n/a
+     - n/a
+     - 643 tracks over the adjusted capacity, none short of tracks
+     - n/a
+     - n/a
+   * - ``top_04_tile_diodes``
+     - top
+     - global route (flow mode)
+     - +0.309
+     - 0
+     - +0.100
+     - 251 tracks over the adjusted capacity, none short of tracks
+     - n/a
+     - 1,193,930 (own cells)
+   * - ``top_05_first_finish``
+     - top
+     - finished, sign-off slack and electrical
+     - -0.289
+     - -0.289
+     - +0.009
+     - as above
+     - 0
+     - 1,193,940 (own cells)
+   * - ``top_06_capacitance_margin``
+     - top
+     - finished, sign-off slack, electrical and layout checks
+     - +0.642
+     - 0
+     - +0.044
+     - 306 tracks over the adjusted capacity, none short of tracks
+     - 0
+     - 1,213,182 (own cells)
