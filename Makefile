@@ -142,7 +142,14 @@ clean:
 	rm -rf $(BUILD)
 
 # PROJECT CHECKS
-.PHONY: reset-x scan-shift check-floorplan equiv
+.PHONY: signoff reset-x scan-shift check-floorplan equiv
+
+# Every level from its sources to GDS, the sign-off command on each, and the
+# project's own checks. The script starts each level in a make of its own with
+# a clean environment, because the level settings above are exported.
+signoff:
+	env -i PATH="$$PATH" HOME="$$HOME" PDK_ROOT="$$PDK_ROOT" PYTHON_EXE="$$PYTHON_EXE" \
+	FLOW_HOME=$(FLOW_HOME) scripts/signoff_all.sh
 
 reset-x:
 	$(RESET_X_CMD) puffin_tile

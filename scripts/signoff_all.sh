@@ -1,0 +1,53 @@
+#!/bin/bash
+set -u
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-4}
+FLOW_THREADS=${FLOW_THREADS:-8}
+OUT=build/signoff_all
+mkdir -p "$OUT"
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  local log="$OUT/$name.log"
+  local start=$SECONDS
+  echo "=== $name: $*"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL $name ($((SECONDS - start)) s)"
+  fi
+  tail -n 4 "$log"
+}
+
+# TILE
+step tile_layout make finish def views LEVEL=puffin_tile NUM_CORES="$FLOW_THREADS"
+step tile_signoff signoff run signoff/puffin_tile.toml -j "$THREADS"
+step tile_floorplan_targets make check-floorplan LEVEL=puffin_tile
+step tile_scan_shift make scan-shift LEVEL=puffin_tile
+step tile_stage_table make stage-table LEVEL=puffin_tile
+step tile_equivalence make equiv LEVEL=puffin_tile
+
+# TOP
+step top_layout make finish def LEVEL=puffin_dts NUM_CORES="$FLOW_THREADS"
+step top_feed_points make feed-points LEVEL=puffin_dts
+step top_signoff signoff run signoff/puffin_dts.toml -j "$THREADS"
+step top_floorplan_targets make check-floorplan LEVEL=puffin_dts
+step top_scan_shift make scan-shift LEVEL=puffin_dts
+step top_flat_timing make flat-timing LEVEL=puffin_dts
+
+# BOTH LEVELS
+step reset_x make reset-x
+
+if [ -n "$failures" ]; then
+  echo "failed:$failures"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
