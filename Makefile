@@ -192,12 +192,13 @@ flat-timing:
 	$(call flat_corner,slow); slow=$$?; $(call flat_corner,fast) && [ $$slow -eq 0 ]
 
 # README PICTURE
-# A small picture of the placed top at 4 um a pixel, committed as
-# doc/images/puffin_dts_placed.png.
+# A small picture of the finished top at 4 um a pixel, committed as
+# doc/images/puffin_dts.png.
+README_IMAGE_DEF ?= $(RESULTS)/6_final.def
 .PHONY: readme-image
 readme-image:
 	mkdir -p doc/images
-	DEF_FILE=$(PLACED_DEF) IMAGE_FILE=$(PROJECT_ROOT)/doc/images/$(DESIGN_NAME)_placed.png IMAGE_RESOLUTION=4 \
+	DEF_FILE=$(README_IMAGE_DEF) IMAGE_FILE=$(PROJECT_ROOT)/doc/images/$(DESIGN_NAME).png IMAGE_RESOLUTION=4 \
 	TECH_LEF=$(KIT_DIR)/lef/sg13g2_tech.lef SC_LEF=$(KIT_DIR)/lef/sg13g2_stdcell.lef \
 	$(PICTURE_CMD) $(PROJECT_ROOT)/flow/common/picture.tcl
 

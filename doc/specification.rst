@@ -1167,6 +1167,24 @@ more, a 132-bit delay line of eleven stages and a 27-stage tag line (6,649 of th
 flops). The estimate for five and six tiles adds one placed tile each and leaves the top as
 placed. The miss is listed as open.
 
+RTL freeze
+==========
+
+The RTL is frozen at commit ``5fa726d``, the last change to ``rtl/`` (the pair unit takes cut
+memory words three cycles after the grant). At that commit both benches pass with 100% of lines
+and branches covered, the tile has passed a whole sign-off run and the top has been routed on it.
+From here an RTL change needs a reason from a report, a review or a failing test, and is recorded
+in ``runs/``.
+
+The outline follows from the placed tile:
+
+- The tile's core is 1,644.0 by 325.08 um (86 rows), on a die of 1,653.6 by 332.64 um. Its
+  placed cells, with scan flops, clock gates and placement repair in, fill 61.85% of the core
+  (record ``tile_02_placement_at_62``), and 63.6% once routed with the clock tree and fill.
+- Four tiles in one column with 22.68 um channels, the macro rows, the feeder region to the west
+  and the cut region to the east give a die of 2,470 by 2,060 um, 5.088 mm2, at 1.199:1 (record
+  ``top_02_placement_on_tile_views``).
+
 Floorplan
 =========
 
