@@ -115,3 +115,57 @@ corner (hold), in func mode unless the row says otherwise.
      - 306 tracks over the adjusted capacity, none short of tracks
      - 0
      - 1,213,182 (own cells)
+   * - ``tile_03_stage_table``
+     - tile
+     - stage table, routed
+     - +0.639 (worst stage, 14)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 340,062
+   * - ``tile_04_register_cloning``
+     - tile
+     - placement, two dz bits cloned
+     - +1.023
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - not recorded
+   * - ``tile_05_signoff``
+     - tile
+     - whole sign-off, SIGNOFF PASS
+     - +0.509
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 340,062
+   * - ``function_01_coverage_mutants``
+     - both
+     - benches, coverage, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``top_07_flat_timing``
+     - flat
+     - flat timing of top and tiles
+     - +0.632
+     - 0
+     - +0.045
+     - n/a
+     - n/a
+     - n/a
+   * - ``top_08_signoff``
+     - top
+     - whole sign-off, record pending
+     - +0.642
+     - 0
+     - +0.044
+     - 306 tracks over the adjusted capacity
+     - 0 router violations
+     - 1,213,182 (own cells)
