@@ -79,7 +79,8 @@ MEMORY_FILES=()
 mapfile -t MEMORY_FILES < <(python3 -c '
 import json, sys
 for macro in json.load(open(sys.argv[1] + "/design.json"))["macros"]:
-    print(sys.argv[2] + "/" + macro + ".v")
+    if macro.startswith("RM_IHPSG13_"):
+        print(sys.argv[2] + "/" + macro + ".v")
 ' "$ROOT" "$SRAM_MODELS")
 TRACE=(python3 "$ROOT/tb/scan_chains.py" --top "$LEVEL" --table "$OUT/chains.txt"
        --cells "$CELL_MODELS/sg13g2_stdcell.v")
