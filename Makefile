@@ -192,8 +192,8 @@ flat-timing:
 	$(call flat_corner,slow); slow=$$?; $(call flat_corner,fast) && [ $$slow -eq 0 ]
 
 # README PICTURE
-# A small picture of the finished top at 4 um a pixel, committed as
-# doc/images/puffin_dts.png.
+# A small picture of a finished level at 4 um a pixel, committed as
+# doc/images/LEVEL.png.
 README_IMAGE_DEF ?= $(RESULTS)/6_final.def
 .PHONY: readme-image
 readme-image:

@@ -75,3 +75,6 @@ The one surviving mutant sets the saturated low end of ``dx`` to -32767 in place
 output can show it: with ``|dx|`` of 16,384 or more the chi-square already saturates at 0xFFFF.
 The IR drop is fed from the tile's own Metal5 pins with ideal supplies, so it covers only the
 tile's share (1%) of the 3% budget.
+
+The finished tile is drawn in ``doc/images/puffin_tile.png`` by ``make readme-image
+LEVEL=puffin_tile``.

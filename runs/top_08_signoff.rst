@@ -68,3 +68,8 @@ stands in the pending list until the next whole run.
 
 Timing is by the tile's Liberty views as given. The project's flat timing (record
 ``top_07_flat_timing``) gives +0.632 ns setup and +0.045 ns hold on the same layouts.
+
+The project's scan shift simulation (``make scan-shift LEVEL=puffin_dts``) ran on the finished
+netlists of the top and the tile: all 13 chains (eight tile chains of 1,134 and 1,135 flops, four
+core chains of 2,776 and the ``pclk`` chain of 466) shift a walking one out after exactly their
+length, and the traced lengths agree with the stitch step's report.
