@@ -191,6 +191,22 @@ flat-timing:
 	mkdir -p $(FLAT_DIR)
 	$(call flat_corner,slow); slow=$$?; $(call flat_corner,fast) && [ $$slow -eq 0 ]
 
+# HAND-OFF
+# What chip integration receives: the top's GDS, abstract, Liberty views per
+# corner, netlist, parasitics and constraints, with the tile's abstract and
+# views. Build the tile's views and the top's views first.
+HANDOFF_DIR ?= $(PROJECT_ROOT)/build/handoff
+.PHONY: handoff
+handoff:
+	test "$(LEVEL)" = puffin_dts || (echo "handoff: run with LEVEL=puffin_dts"; exit 1)
+	mkdir -p $(HANDOFF_DIR)/tile
+	cp $(VIEWS_DIR)/$(DESIGN_NAME).gds $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME)_*.lib $(HANDOFF_DIR)/
+	cp $(RESULTS)/6_final.v $(HANDOFF_DIR)/$(DESIGN_NAME).v
+	cp $(RESULTS)/6_final.spef $(HANDOFF_DIR)/$(DESIGN_NAME).spef
+	cp $(PROJECT_ROOT)/constraints/$(DESIGN_NAME).sdc $(HANDOFF_DIR)/
+	cp $(TILE_VIEWS)/puffin_tile.lef $(TILE_VIEWS)/puffin_tile_*.lib $(HANDOFF_DIR)/tile/
+	ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/tile
+
 # README PICTURE
 # A small picture of a finished level at 4 um a pixel, committed as
 # doc/images/LEVEL.png.

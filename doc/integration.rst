@@ -166,7 +166,8 @@ the block within one period of their own clock.
 Views
 =====
 
-The routed top is handed over as the files of the flow's last stage:
+The routed top is handed over by ``make views handoff LEVEL=puffin_dts``, which collects these
+files in ``build/handoff/``:
 
 .. list-table::
    :header-rows: 1
@@ -174,16 +175,21 @@ The routed top is handed over as the files of the flow's last stage:
    * - view
      - file
    * - layout, with the tiles' and SRAMs' layouts merged
-     - ``6_final.gds``
-   * - placement and routing
-     - ``6_final.def``
+     - ``puffin_dts.gds``
+   * - abstract, with the supply pins on the TopMetal1 straps
+     - ``puffin_dts.lef``
+   * - timing views, slow, typical and fast
+     - ``puffin_dts_slow.lib``, ``puffin_dts_typical.lib``, ``puffin_dts_fast.lib``
    * - netlist
-     - ``6_final.v``
-   * - parasitics
-     - ``6_final.spef``
+     - ``puffin_dts.v``
+   * - parasitics, from the flow's extraction
+     - ``puffin_dts.spef``
    * - constraints
-     - ``constraints/puffin_dts.sdc`` (mode ``func``), which sources the sign-off's ``sdc.tcl``
+     - ``puffin_dts.sdc`` (mode ``func``), which sources the sign-off's ``sdc.tcl``
+   * - the tile's abstract and timing views
+     - ``tile/puffin_tile.lef``, ``tile/puffin_tile_*.lib``
 
-The tile's own abstract, Liberty views and GDS come from ``make views LEVEL=puffin_tile``. An
-abstract and Liberty views of the top itself are not written yet, since the top's SDC has no mode
-for them.
+Each timing view is written in a session with only its corner loaded, from the SDC's mode
+``views``, which leaves the clock ports undriven because the view would otherwise count the
+driver into every arc. The views have not yet been checked against the layout by a timing run of
+their own at the chip level.
