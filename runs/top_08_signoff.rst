@@ -14,7 +14,10 @@ Before it, two checks were mended with ``--only`` runs on the same layout:
   qualified by those synchronizers. All eight entries pass.
 
 The run was made without ``--record``, so its ``record`` check cannot compare anything yet and
-stands in the pending list until the next whole run.
+stands in the pending list until the next whole run. DRC was still running when this record was
+written: its front-end, back-end and well decks and five of the six extra-rule parts had finished
+with no marker, and one extra-rule part had run for 95 minutes. The top's DRC therefore has no
+verdict yet.
 
 .. code-block:: text
 

@@ -16,11 +16,13 @@ The picture is the finished top of run record `top_06_capacitance_margin`, drawn
 ## Status
 
 **Not signed off.** The tile passed its whole sign-off run (SIGNOFF PASS, record
-`tile_05_signoff`). The top is finished to GDS, and its first whole sign-off run (record
-`top_08_signoff`) passed every check it had finished when these figures were taken; its run record
-check needs a run with `--record`, which is listed in `signoff/pending`. The size target is missed
-(see below). The figures come from the layouts built from commit `c6bfc65`, with the runs named
-in each row; [runs/](runs/README.rst) has the records and `signoff/pending` every open item.
+`tile_05_signoff`). The top is finished to GDS. In its first whole sign-off run (record
+`top_08_signoff`) every check that had finished passed (27 checks), and DRC's front-end, back-end and well
+decks and five of its six extra-rule parts found no marker. One extra-rule part of DRC was still
+running when these figures were committed, so the top's DRC has no verdict yet, and its run record
+check needs a run with `--record` (listed in `signoff/pending`). The size target is missed (see
+below). The figures come from the layouts built from commit `c6bfc65`, with the runs named in
+each row; [runs/](runs/README.rst) has the records and `signoff/pending` every open item.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -45,7 +47,7 @@ routed with sign-off timing, electrical, routing, antenna, grid, IR drop, LVS, e
 simulation and crossings passing; flat timing, scan shift, the four-state reset simulation, the
 floorplan targets and the tile stage table as the project's own checks.
 
-Open: the top's record check and any result of its DRC still running when this was written;
+Open: the top's DRC verdict (one extra-rule part unfinished) and its record check;
 the size target (the top's own logic is 3.4 times its estimate, see the specification's section
 Size and NUM_TILES); global-route overflow at the top (306 tracks over the adjusted capacity,
 detailed routing clean, record `top_06`); the top's own hand-off views (LEF and Liberty).
