@@ -162,7 +162,7 @@ corner (hold), in func mode unless the row says otherwise.
      - n/a
    * - ``top_08_signoff``
      - top
-     - whole sign-off, record pending
+     - whole sign-off, 30 passed, record pending
      - +0.642
      - 0
      - +0.044

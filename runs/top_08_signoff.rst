@@ -14,10 +14,9 @@ Before it, two checks were mended with ``--only`` runs on the same layout:
   qualified by those synchronizers. All eight entries pass.
 
 The run was made without ``--record``, so its ``record`` check cannot compare anything yet and
-stands in the pending list until the next whole run. DRC was still running when this record was
-written: its front-end, back-end and well decks and five of the six extra-rule parts had finished
-with no marker, and one extra-rule part had run for 95 minutes. The top's DRC therefore has no
-verdict yet.
+stands in the pending list until the next whole run. Every other check passed, 30 in all. DRC
+with the extra rules took 8,649 s (2 h 24 min) of the run, and found no marker. The levels check
+found the tile's own passing run on the same GDS and RTL.
 
 .. code-block:: text
 
@@ -50,6 +49,12 @@ verdict yet.
    PASS  ir           2 of 2 items passed, 2346 s
    PASS  gatesim      22 of 22 items passed, 2501 s
    PASS  mutants      2 of 2 items passed, 3037 s
+   PASS  drc          3 of 3 items passed, 8649 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL puffin_dts (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
 
 .. list-table::
    :header-rows: 1

@@ -16,13 +16,12 @@ The picture is the finished top of run record `top_06_capacitance_margin`, drawn
 ## Status
 
 **Not signed off.** The tile passed its whole sign-off run (SIGNOFF PASS, record
-`tile_05_signoff`). The top is finished to GDS. In its first whole sign-off run (record
-`top_08_signoff`) every check that had finished passed (27 checks), and DRC's front-end, back-end and well
-decks and five of its six extra-rule parts found no marker. One extra-rule part of DRC was still
-running when these figures were committed, so the top's DRC has no verdict yet, and its run record
-check needs a run with `--record` (listed in `signoff/pending`). The size target is missed (see
-below). The figures come from the layouts built from commit `c6bfc65`, with the runs named in
-each row; [runs/](runs/README.rst) has the records and `signoff/pending` every open item.
+`tile_05_signoff`). The top is finished to GDS, and its first whole sign-off run (record
+`top_08_signoff`) passed 30 checks, DRC and LVS included. Its one failure is the run record check,
+because the run was made without `--record`; it is listed in `signoff/pending` and needs the next
+whole run. The size target is missed (see below). The figures come from the layouts built from
+commit `c6bfc65`, with the runs named in each row; [runs/](runs/README.rst) has the records and
+`signoff/pending` every open item.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -43,11 +42,11 @@ each row; [runs/](runs/README.rst) has the records and `signoff/pending` every o
 Closed: the specification, interface and review documents; the reference model; the RTL of both
 levels (frozen at commit `5fa726d`, see the specification's section RTL freeze); both benches with
 coverage and mutants in CI; NUM_TILES chosen from placed counts; the tile signed off; the top
-routed with sign-off timing, electrical, routing, antenna, grid, IR drop, LVS, equivalence, gate
-simulation and crossings passing; flat timing, scan shift, the four-state reset simulation, the
+routed with every sign-off check but the run record passing (timing, electrical, routing,
+antenna, grid, IR drop, DRC, LVS, equivalence, gate simulation, crossings, levels); flat timing, scan shift, the four-state reset simulation, the
 floorplan targets and the tile stage table as the project's own checks.
 
-Open: the top's DRC verdict (one extra-rule part unfinished) and its record check;
+Open: the top's record check (one whole run with `--record`);
 the size target (the top's own logic is 3.4 times its estimate, see the specification's section
 Size and NUM_TILES); global-route overflow at the top (306 tracks over the adjusted capacity,
 detailed routing clean, record `top_06`); the top's own hand-off views (LEF and Liberty).
