@@ -41,7 +41,10 @@ $(SYNTH_PARAMETER_FILE): FORCE
 
 FORCE:
 
-$(NETLIST): $(VERILOG_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk flow/$(LEVEL)/config.mk $(SYNTH_PARAMETER_FILE)
+# The register clone list changes the placement, so it counts with the
+# level's settings.
+$(NETLIST): $(VERILOG_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk flow/$(LEVEL)/config.mk $(SYNTH_PARAMETER_FILE) \
+  $(CLONE_REGISTER_FILE)
 	mkdir -p $(SYNTH_DIR)
 	SDC_MODE=flow \
 	SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
@@ -78,6 +81,33 @@ timing: place
 	SDC_MODE=func ODB_FILE=$(RESULTS)/3_place.odb REPORT_FILE=$(BUILD)/place_timing.txt \
 	$(LAYOUT_CMD) $(PROJECT_ROOT)/flow/common/report_place.tcl
 	head -17 $(BUILD)/place_timing.txt
+
+# FANOUT REPORT
+# Registers with FANOUT_MIN_LEAVES loads or more at the leaves of their
+# buffer trees, with the setup slack at Q, from the placed database. The
+# register copies of the level's flow are chosen from it.
+FANOUT_MIN_LEAVES ?= 16
+FANOUT_ODB ?= $(RESULTS)/3_place.odb
+
+.PHONY: fanout-report
+fanout-report:
+	SDC_MODE=func ODB_FILE=$(FANOUT_ODB) REPORT_FILE=$(BUILD)/fanout_report.txt FANOUT_MIN_LEAVES=$(FANOUT_MIN_LEAVES) \
+	$(LAYOUT_CMD) $(PROJECT_ROOT)/flow/common/fanout_report.tcl
+	head -40 $(BUILD)/fanout_report.txt
+
+# The copied registers of the routed level, with their loads and slack at Q
+# at the slow corner. Run with CLONE_TABLE_ODB and CLONE_TABLE_SPEF of a layout
+# without copies for the figures before.
+CLONE_TABLE_ODB ?= $(RESULTS)/6_final.odb
+CLONE_TABLE_SPEF ?= $(RESULTS)/6_final.spef
+CLONE_TABLE_FILE ?= $(BUILD)/clone_table.txt
+
+.PHONY: clone-table
+clone-table:
+	SDC_MODE=func ODB_FILE=$(CLONE_TABLE_ODB) SPEF_FILE=$(CLONE_TABLE_SPEF) REPORT_FILE=$(CLONE_TABLE_FILE) \
+	FANOUT_MIN_LEAVES=0 FANOUT_REGISTER_FILE=$(CLONE_REGISTER_FILE) \
+	$(LAYOUT_CMD) $(PROJECT_ROOT)/flow/common/fanout_report.tcl
+	cat $(CLONE_TABLE_FILE)
 
 # BLOCK VIEWS
 # The abstract, the GDS and a Liberty view per corner, for the level above.
