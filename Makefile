@@ -90,25 +90,43 @@ VIEW_CORNERS = slow fast typical
 VIEW_LIBS_slow = $(TIMING_SLOW_LIBS)
 VIEW_LIBS_fast = $(TIMING_FAST_LIBS)
 VIEW_LIBS_typical = $(TIMING_TYPICAL_LIBS)
+
+# Sign-off extracts with the flow's rules and times the slow corner with 12%
+# more capacitance than nominal and the fast corner with 12% less, resistance
+# unchanged. Each timing view is written with the parasitics of its corner.
+RC_CORNERS = max nominal min
+RC_SCALE_max = 1.12
+RC_SCALE_nominal = 1
+RC_SCALE_min = 0.88
+VIEW_RC_slow = max
+VIEW_RC_fast = min
+VIEW_RC_typical = nominal
+
 ifeq ($(VIEW_STAGE),place)
 VIEW_ODB = $(RESULTS)/3_place.odb
-VIEW_SPEF =
+view_spef =
 VIEW_FILES = $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib)
 else
 VIEW_ODB = $(RESULTS)/6_final.odb
-VIEW_SPEF = $(RESULTS)/6_final.spef
+view_spef = $(VIEWS_DIR)/$(DESIGN_NAME)_rc$(VIEW_RC_$(1)).spef
 VIEW_FILES = $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).gds \
-  $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib)
+  $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib) \
+  $(RC_CORNERS:%=$(VIEWS_DIR)/$(DESIGN_NAME)_rc%.spef)
 endif
 
 views: $(VIEW_FILES)
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEW_ODB) $(LEVEL_SDC_FILE) flow/common/write_views.tcl
+.SECONDEXPANSION:
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEW_ODB) $(LEVEL_SDC_FILE) flow/common/write_views.tcl $$(call view_spef,$$*)
 	mkdir -p $(VIEWS_DIR)/logs
 	SDC_MODE=views VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" \
-	ODB_FILE=$(VIEW_ODB) SPEF_FILE=$(VIEW_SPEF) VIEW_LIB_FILE=$@ \
+	ODB_FILE=$(VIEW_ODB) SPEF_FILE=$(call view_spef,$*) VIEW_LIB_FILE=$@ \
 	$(LAYOUT_CMD) $(PROJECT_ROOT)/flow/common/write_views.tcl > $(VIEWS_DIR)/logs/$*.log 2>&1 \
 	  || (tail -20 $(VIEWS_DIR)/logs/$*.log; exit 1)
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_rc%.spef: $(RESULTS)/6_final.spef scripts/scale_spef.py
+	mkdir -p $(VIEWS_DIR)
+	python3 scripts/scale_spef.py --scale $(RC_SCALE_$*) $< $@
 
 $(VIEWS_DIR)/$(DESIGN_NAME).lef: $(VIEW_ODB) flow/common/write_abstract.tcl
 	mkdir -p $(VIEWS_DIR)/logs
