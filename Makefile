@@ -210,20 +210,43 @@ flat-timing:
 	$(call flat_corner,slow); slow=$$?; $(call flat_corner,fast) && [ $$slow -eq 0 ]
 
 # HAND-OFF
-# What chip integration receives: the top's GDS, abstract, Liberty views per
-# corner, netlist, parasitics and constraints, with the tile's abstract and
-# views. Build the tile's views and the top's views first.
+# What chip integration receives, collected in HANDOFF_DIR with a manifest of
+# sizes, checksums, the commit and the layout it came from: the top's views
+# (make views), its netlists with and without supplies, the constraints of
+# each sign-off mode and the tile's views that the top was built on. Build the
+# tile's views and the top first.
 HANDOFF_DIR ?= $(PROJECT_ROOT)/build/handoff
+HANDOFF_WORK = $(BUILD)/handoff
+HANDOFF_MODES = func shift
+HANDOFF_NETLISTS = $(HANDOFF_WORK)/$(DESIGN_NAME).v $(HANDOFF_WORK)/$(DESIGN_NAME)_power.v
+HANDOFF_SDC = $(HANDOFF_MODES:%=$(HANDOFF_WORK)/$(DESIGN_NAME)_%.sdc)
+HANDOFF_SPEF = $(RC_CORNERS:%=$(VIEWS_DIR)/$(DESIGN_NAME)_rc%.spef)
+
+$(HANDOFF_NETLISTS) &: $(RESULTS)/6_final.odb flow/common/write_netlists.tcl
+	mkdir -p $(HANDOFF_WORK)/logs
+	ODB_FILE=$< NETLIST_FILE=$(HANDOFF_WORK)/$(DESIGN_NAME).v \
+	POWER_NETLIST_FILE=$(HANDOFF_WORK)/$(DESIGN_NAME)_power.v \
+	$(LAYOUT_CMD) $(PROJECT_ROOT)/flow/common/write_netlists.tcl > $(HANDOFF_WORK)/logs/netlists.log 2>&1 \
+	  || (tail -20 $(HANDOFF_WORK)/logs/netlists.log; exit 1)
+
+$(HANDOFF_WORK)/$(DESIGN_NAME)_%.sdc: $(RESULTS)/6_final.odb $(LEVEL_SDC_FILE) flow/common/write_mode_sdc.tcl $(HANDOFF_SPEF)
+	mkdir -p $(HANDOFF_WORK)/logs
+	SDC_MODE=$* ODB_FILE=$(RESULTS)/6_final.odb MODE_SDC_FILE=$@ \
+	MODE_LIBS_slow="$(VIEW_LIBS_slow)" MODE_LIBS_typical="$(VIEW_LIBS_typical)" MODE_LIBS_fast="$(VIEW_LIBS_fast)" \
+	MODE_SPEF_slow=$(call view_spef,slow) MODE_SPEF_typical=$(call view_spef,typical) MODE_SPEF_fast=$(call view_spef,fast) \
+	$(LAYOUT_CMD) $(PROJECT_ROOT)/flow/common/write_mode_sdc.tcl > $(HANDOFF_WORK)/logs/$*_sdc.log 2>&1 \
+	  || (tail -20 $(HANDOFF_WORK)/logs/$*_sdc.log; exit 1)
+
 .PHONY: handoff
-handoff:
+handoff: $(VIEW_FILES) $(HANDOFF_NETLISTS) $(HANDOFF_SDC)
 	test "$(LEVEL)" = puffin_dts || (echo "handoff: run with LEVEL=puffin_dts"; exit 1)
+	test "$(VIEW_STAGE)" = final || (echo "handoff: views must come from the routed top"; exit 1)
+	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/tile
-	cp $(VIEWS_DIR)/$(DESIGN_NAME).gds $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME)_*.lib $(HANDOFF_DIR)/
-	cp $(RESULTS)/6_final.v $(HANDOFF_DIR)/$(DESIGN_NAME).v
-	cp $(RESULTS)/6_final.spef $(HANDOFF_DIR)/$(DESIGN_NAME).spef
-	cp $(PROJECT_ROOT)/constraints/$(DESIGN_NAME).sdc $(HANDOFF_DIR)/
-	cp $(TILE_VIEWS)/puffin_tile.lef $(TILE_VIEWS)/puffin_tile_*.lib $(HANDOFF_DIR)/tile/
-	ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/tile
+	cp $(VIEW_FILES) $(HANDOFF_NETLISTS) $(HANDOFF_SDC) $(HANDOFF_DIR)/
+	cp $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB) $(TILE_TYPICAL_LIB) $(HANDOFF_DIR)/tile/
+	python3 scripts/handoff_manifest.py --root $(PROJECT_ROOT) --design $(DESIGN_NAME) \
+	  --layout $(RESULTS) --tile-views $(TILE_VIEWS) $(HANDOFF_DIR)
 
 # README PICTURE
 # A small picture of a finished level at 4 um a pixel, committed as
