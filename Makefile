@@ -248,6 +248,29 @@ handoff: $(VIEW_FILES) $(HANDOFF_NETLISTS) $(HANDOFF_SDC)
 	python3 scripts/handoff_manifest.py --root $(PROJECT_ROOT) --design $(DESIGN_NAME) \
 	  --layout $(RESULTS) --tile-views $(TILE_VIEWS) $(HANDOFF_DIR)
 
+# VIEW CHECK
+# The hand-off's manifest, the abstract against the final DEF and the
+# netlist, and each timing view against the routed top timed from its
+# netlist and parasitics at the view's corner. check-views-cases runs the
+# bad inputs of tests/cases, each of which must fail its part.
+CHECK_VIEWS_DIR = $(BUILD)/check_views
+CHECK_BLOCKED_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+CHECK_VIEWS = python3 scripts/check_views.py --handoff $(HANDOFF_DIR) --design $(DESIGN_NAME) --tile puffin_tile \
+  --def $(RESULTS)/6_final.def --sdc $(LEVEL_SDC_FILE) --work $(CHECK_VIEWS_DIR) \
+  --layout-cmd "$(LAYOUT_CMD)" --blocked-layers "$(CHECK_BLOCKED_LAYERS)" \
+  --libs-slow "$(filter-out $(TILE_SLOW_LIB),$(TIMING_SLOW_LIBS))" \
+  --libs-fast "$(filter-out $(TILE_FAST_LIB),$(TIMING_FAST_LIBS))" \
+  --libs-typical "$(filter-out $(TILE_TYPICAL_LIB),$(TIMING_TYPICAL_LIBS))"
+
+.PHONY: check-views check-views-cases
+check-views:
+	$(if $(filter puffin_dts,$(DESIGN_NAME)),,$(error check-views needs LEVEL=puffin_dts))
+	$(CHECK_VIEWS)
+
+check-views-cases:
+	$(if $(filter puffin_dts,$(DESIGN_NAME)),,$(error check-views-cases needs LEVEL=puffin_dts))
+	$(CHECK_VIEWS) $(foreach case,$(sort $(wildcard tests/cases/views_*.sed)),--case $(case))
+
 # README PICTURE
 # A small picture of a finished level at 4 um a pixel, committed as
 # doc/images/LEVEL.png.
