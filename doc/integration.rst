@@ -166,30 +166,152 @@ the block within one period of their own clock.
 Views
 =====
 
-The routed top is handed over by ``make views handoff LEVEL=puffin_dts``, which collects these
-files in ``build/handoff/``:
+The routed top is handed over by ``make handoff LEVEL=puffin_dts``, once both levels are built
+(``make finish views LEVEL=puffin_tile``, then ``make finish views LEVEL=puffin_dts``). It
+empties ``build/handoff/`` and fills it with the files below. ``manifest.txt`` lists each of them
+with its size and SHA-256, the commit it was built from (``git rev-parse HEAD``), whether the
+working tree was clean, and the layout folder of the top and the tile's views folder.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
-   * - layout, with the tiles' and SRAMs' layouts merged
+     - written from
+   * - layout, with the tiles' and the SRAMs' layouts merged in
      - ``puffin_dts.gds``
-   * - abstract, with the supply pins on the TopMetal1 straps
+     - the flow's final GDS
+   * - abstract
      - ``puffin_dts.lef``
-   * - timing views, slow, typical and fast
+     - the routed database, every layer from Metal1 to TopMetal1 blocked over the whole block
+   * - timing views
      - ``puffin_dts_slow.lib``, ``puffin_dts_typical.lib``, ``puffin_dts_fast.lib``
+     - the routed database and the parasitics of the view's corner, one session each
    * - netlist
-     - ``puffin_dts.v``
-   * - parasitics, from the flow's extraction
-     - ``puffin_dts.spef``
-   * - constraints
-     - ``puffin_dts.sdc`` (mode ``func``), which sources the sign-off's ``sdc.tcl``
-   * - the tile's abstract and timing views
-     - ``tile/puffin_tile.lef``, ``tile/puffin_tile_*.lib``
+     - ``puffin_dts.v``, and with ``VDD`` and ``VSS`` ports and pins ``puffin_dts_power.v``
+     - the routed database, without fill cells, with the antenna diodes
+   * - parasitics
+     - ``puffin_dts_rcmax.spef``, ``puffin_dts_rcnominal.spef``, ``puffin_dts_rcmin.spef``
+     - the flow's extraction
+   * - constraints, one file a mode
+     - ``puffin_dts_func.sdc``, ``puffin_dts_shift.sdc``
+     - the top's SDC, read on the routed database with all three corners loaded
+   * - the tile's abstract and timing views, as the top was built on them
+     - ``tile/puffin_tile.lef``, ``tile/puffin_tile_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - the tile's own views (``make views LEVEL=puffin_tile``)
 
-Each timing view is written in a session with only its corner loaded, from the SDC's mode
-``views``, which leaves the clock ports undriven because the view would otherwise count the
-driver into every arc. The views have not yet been checked against the layout by a timing run of
-their own at the chip level.
+The netlists name the tiles as ``puffin_tile`` cells, so a timing run of the top from its netlist
+reads the tile's Liberty views. The abstract has the signal pins of section Pins, the ``VDD`` and
+``VSS`` straps of section Supplies and feed points as pins on TopMetal1, and nothing on TopMetal2.
+
+Corners
+-------
+
+Each view and each parasitics file belongs to one of the sign-off's three corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - timing view
+     - parasitics
+     - the SRAMs' Liberty
+   * - ``slow_1p08V_125C``
+     - ``puffin_dts_slow.lib``
+     - ``puffin_dts_rcmax.spef``
+     - ``slow_1p08V_125C``
+   * - ``typ_1p20V_25C``
+     - ``puffin_dts_typical.lib``
+     - ``puffin_dts_rcnominal.spef``
+     - ``typ_1p20V_25C``
+   * - ``fast_1p32V_m40C``
+     - ``puffin_dts_fast.lib``
+     - ``puffin_dts_rcmin.spef``
+     - ``fast_1p32V_m55C``
+
+Three things in these views rest on an estimate or on another corner:
+
+- The nominal parasitics are the flow's own extraction with the kit's rules. The maximum and the
+  minimum are the same extraction with every capacitance 12% higher and lower and the resistance
+  unchanged, which is how the sign-off builds its slow and fast corners from the same rules. They
+  are not extractions with rules of their own. The sign-off's extraction of the same layout is a
+  different tool's, and it is not what these views were written from.
+- The SRAMs have Liberty at all three corners, so no view rests on a typical-only SRAM model. Their
+  fast models are characterized at -55 C, where the cells' are at -40 C.
+- Each of the top's views holds the tile as the tile's view at the same corner, not as its
+  layout.
+
+How the timing views are written
+--------------------------------
+
+Each view is written in a timing session of its own that loads only its corner's Liberty, the
+tile's view of that corner and the parasitics of that corner. With
+several corners in one session, the fast view can take the slow corner's clock-to-output delays,
+which hides hold misses at the chip. The session reads the SDC in its mode ``views``, which is the
+flow's mode (``test_mode`` held at 0, ``scan_en`` free) with the clock ports left undriven,
+because the timing model counts a clock port's driver into every arc. With the present tools a
+fast view written with the clocks driven came out the same byte for byte, and the mode is kept so
+that the views do not depend on that. The clocks' source latency is set to 0, so each arc counts
+from the block's clock pin and includes the block's own clock tree.
+
+The views hold every port check against the clock pin, with the block's clock latency inside.
+The top's SDC bounds ``rst_n``, ``presetn`` and the crossings between ``clk`` and ``pclk`` by a
+``set_max_delay -ignore_clock_latency``. The same bound applied by the chip to a view's arc would
+take the latency off twice, about 3.3 ns too optimistic for ``rst_n`` at the slow corner. The
+chip must time these paths against the views with the latency counted, or use the budgets of
+section Port budgets.
+
+The constraints of each mode are written by reading the top's SDC with the clock tree marked as
+built and all three corners loaded. Each port budget then names a register clock pin near the mean
+arrival of its clock at every corner as its ``-reference_pin``, so the files need neither the
+sign-off's helper nor a mode variable. ``set_driving_cell`` names no library, so each corner takes
+the driver from its own.
+
+The view check
+--------------
+
+``make check-views LEVEL=puffin_dts`` (``scripts/check_views.py``) reads ``build/handoff/`` and
+checks the views, not what the sign-off checks. It fails on a missing or empty file, on a line of
+the manifest, the abstract, the DEF's pins or a timer log that it does not understand, and on a
+timer session that stops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - checks
+   * - ``manifest``
+     - every hand-off file is listed with its size and checksum, and no other file is present
+   * - ``lef``
+     - the size equals the final DEF's die, the signal pins equal the DEF's pins (names, layer,
+       shape) and the netlist's ports (names, direction), each lies on one edge, ``VDD`` and
+       ``VSS`` equal the DEF's TopMetal1 shapes and are ports of the power netlist, and every layer
+       from Metal1 to TopMetal1, and no other, is blocked over the whole block
+   * - ``liberty_slow``, ``_typical``, ``_fast``
+     - the view reads into the timer, has every port of the netlist and no other, and its port
+       timing agrees with the routed top within the tolerance below
+
+For the timing comparison both sides are timed at the view's corner in the SDC's mode ``views``.
+The reference is the routed top from ``puffin_dts.v``, the corner's parasitics and the tile's view.
+The other side is a wrapper with one instance of the view. For every port, every clock and both
+ends of the window, the worst path's figures are compared: setup and hold at an input as the slack
+plus or minus the arrival at the port, that is at the block's pin, so that the driver outside drops
+out, and clock to output as the slack at the output. A path present on only one side fails. The
+four ``-ignore_clock_latency`` bounds are timed with the latency counted on both sides, as above.
+
+The tolerance for each port, clock and check is 10 ps plus the delay of the port's own wire in the
+layout at that corner:
+
+- A view holds a port's net as a pin capacitance, with the wire's delay inside its arcs. The edge
+  that reaches the first cell inside can then differ from the layout's by up to the wire's delay,
+  and a cell's delay moves by less than its input edge does, so the path moves by at most that
+  delay. The longest port wire is that of ``scan_out[1]``, 0.18 ns at the slow corner.
+- The 10 ps cover the view's interpolation in its tables and its reduction of each port's paths to
+  one arc. We hold them to a fifth of the hold uncertainty of both clocks (0.05 ns), so that a
+  view within the tolerance leaves most of the hold margin that the chip relies on.
+
+``make check-views-cases LEVEL=puffin_dts`` runs the bad inputs in ``tests/cases/views_*.sed``.
+Each edits, removes or replaces one file in a copy of the hand-off, names the part that must fail
+and a piece of its message, and counts as a miss if that part passes or fails for another reason.
+The run record "Top, hand-off views and their check" gives the test build's manifest, the check's
+results and the cases.
