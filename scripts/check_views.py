@@ -567,7 +567,7 @@ def check_liberty(context, corner):
         raise CheckFailure(f"{os.path.basename(view)}: " + "; ".join(problems))
     difference, allowed, key = worst
     return (f"{os.path.basename(view)} ({model['library']}) reads, {len(model['ports'])} ports as the netlist, "
-            f"{compared} port timings within tolerance (closest {' '.join(key)} {difference:+.3f} ns, "
+            f"{compared} port timings within tolerance (least room: {' '.join(key)} off by {difference:+.3f} ns, "
             f"allowed {allowed:.3f}), {len(reference['exceptions'])} bounds timed with the clock latency counted")
 
 
