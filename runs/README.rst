@@ -169,3 +169,12 @@ corner (hold), in func mode unless the row says otherwise.
      - 306 tracks over the adjusted capacity
      - 0 router violations
      - 1,213,182 (own cells)
+   * - ``top_09_handoff_views``
+     - top
+     - finished, hand-off views and view check
+     - +0.375 (flow's report)
+     - 0
+     - +0.024 (flow's report)
+     - 959 tracks over the adjusted capacity, none short of tracks
+     - 0 router violations
+     - 1,191,970 (flow's count)
