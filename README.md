@@ -44,12 +44,13 @@ levels (frozen at commit `5fa726d`, see the specification's section RTL freeze);
 coverage and mutants in CI; NUM_TILES chosen from placed counts; the tile signed off; the top
 routed with every sign-off check but the run record passing (timing, electrical, routing,
 antenna, grid, IR drop, DRC, LVS, equivalence, gate simulation, crossings, levels); flat timing, scan shift, the four-state reset simulation, the
-floorplan targets and the tile stage table as the project's own checks.
+floorplan targets, the tile stage table and the hand-off's view check as the project's own checks.
 
 Open: the top's record check (one whole run with `--record`);
 the size target (the top's own logic is 3.4 times its estimate, see the specification's section
 Size and NUM_TILES); global-route overflow at the top (306 tracks over the adjusted capacity,
-detailed routing clean, record `top_06`); the top's own hand-off views (LEF and Liberty).
+detailed routing clean, record `top_06`); a sign-off run of the top on the tile's views written
+with each corner's parasitics (record `top_09`).
 
 ## Using it
 
@@ -65,6 +66,10 @@ simulation and equivalence tools, their versions and the step each runs are list
   targets, equivalence and early constraint checks, the four-state reset simulations, and the top
   through placement with its floorplan targets and a bad settings case that must fail. It took
   26 minutes on a busy 15-core machine.
+- `make handoff LEVEL=puffin_dts` collects what chip integration receives in `build/handoff/`, with
+  a manifest, once both levels are built with `make finish views`. `make check-views LEVEL=puffin_dts`
+  checks the abstract and the timing views against the layout, and `make check-views-cases` runs
+  its bad inputs.
 - `make signoff` rebuilds both levels to GDS, runs the sign-off command on each, tile first, and
   the project's own checks (`scripts/signoff_all.sh`).
 
