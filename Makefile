@@ -120,25 +120,43 @@ VIEW_CORNERS = slow fast typical
 VIEW_LIBS_slow = $(TIMING_SLOW_LIBS)
 VIEW_LIBS_fast = $(TIMING_FAST_LIBS)
 VIEW_LIBS_typical = $(TIMING_TYPICAL_LIBS)
+
+# Sign-off extracts with the flow's rules and times the slow corner with 12%
+# more capacitance than nominal and the fast corner with 12% less, resistance
+# unchanged. Each timing view is written with the parasitics of its corner.
+RC_CORNERS = max nominal min
+RC_SCALE_max = 1.12
+RC_SCALE_nominal = 1
+RC_SCALE_min = 0.88
+VIEW_RC_slow = max
+VIEW_RC_fast = min
+VIEW_RC_typical = nominal
+
 ifeq ($(VIEW_STAGE),place)
 VIEW_ODB = $(RESULTS)/3_place.odb
-VIEW_SPEF =
+view_spef =
 VIEW_FILES = $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib)
 else
 VIEW_ODB = $(RESULTS)/6_final.odb
-VIEW_SPEF = $(RESULTS)/6_final.spef
+view_spef = $(VIEWS_DIR)/$(DESIGN_NAME)_rc$(VIEW_RC_$(1)).spef
 VIEW_FILES = $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).gds \
-  $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib)
+  $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib) \
+  $(RC_CORNERS:%=$(VIEWS_DIR)/$(DESIGN_NAME)_rc%.spef)
 endif
 
 views: $(VIEW_FILES)
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEW_ODB) $(LEVEL_SDC_FILE) flow/common/write_views.tcl
+.SECONDEXPANSION:
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEW_ODB) $(LEVEL_SDC_FILE) flow/common/write_views.tcl $$(call view_spef,$$*)
 	mkdir -p $(VIEWS_DIR)/logs
 	SDC_MODE=views VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" \
-	ODB_FILE=$(VIEW_ODB) SPEF_FILE=$(VIEW_SPEF) VIEW_LIB_FILE=$@ \
+	ODB_FILE=$(VIEW_ODB) SPEF_FILE=$(call view_spef,$*) VIEW_LIB_FILE=$@ \
 	$(LAYOUT_CMD) $(PROJECT_ROOT)/flow/common/write_views.tcl > $(VIEWS_DIR)/logs/$*.log 2>&1 \
 	  || (tail -20 $(VIEWS_DIR)/logs/$*.log; exit 1)
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_rc%.spef: $(RESULTS)/6_final.spef scripts/scale_spef.py
+	mkdir -p $(VIEWS_DIR)
+	python3 scripts/scale_spef.py --scale $(RC_SCALE_$*) $< $@
 
 $(VIEWS_DIR)/$(DESIGN_NAME).lef: $(VIEW_ODB) flow/common/write_abstract.tcl
 	mkdir -p $(VIEWS_DIR)/logs
@@ -222,20 +240,66 @@ flat-timing:
 	$(call flat_corner,slow); slow=$$?; $(call flat_corner,fast) && [ $$slow -eq 0 ]
 
 # HAND-OFF
-# What chip integration receives: the top's GDS, abstract, Liberty views per
-# corner, netlist, parasitics and constraints, with the tile's abstract and
-# views. Build the tile's views and the top's views first.
+# What chip integration receives, collected in HANDOFF_DIR with a manifest of
+# sizes, checksums, the commit and the layout it came from: the top's views
+# (make views), its netlists with and without supplies, the constraints of
+# each sign-off mode and the tile's views that the top was built on. Build the
+# tile's views and the top first.
 HANDOFF_DIR ?= $(PROJECT_ROOT)/build/handoff
+HANDOFF_WORK = $(BUILD)/handoff
+HANDOFF_MODES = func shift
+HANDOFF_NETLISTS = $(HANDOFF_WORK)/$(DESIGN_NAME).v $(HANDOFF_WORK)/$(DESIGN_NAME)_power.v
+HANDOFF_SDC = $(HANDOFF_MODES:%=$(HANDOFF_WORK)/$(DESIGN_NAME)_%.sdc)
+HANDOFF_SPEF = $(RC_CORNERS:%=$(VIEWS_DIR)/$(DESIGN_NAME)_rc%.spef)
+
+$(HANDOFF_NETLISTS) &: $(RESULTS)/6_final.odb flow/common/write_netlists.tcl
+	mkdir -p $(HANDOFF_WORK)/logs
+	ODB_FILE=$< NETLIST_FILE=$(HANDOFF_WORK)/$(DESIGN_NAME).v \
+	POWER_NETLIST_FILE=$(HANDOFF_WORK)/$(DESIGN_NAME)_power.v \
+	$(LAYOUT_CMD) $(PROJECT_ROOT)/flow/common/write_netlists.tcl > $(HANDOFF_WORK)/logs/netlists.log 2>&1 \
+	  || (tail -20 $(HANDOFF_WORK)/logs/netlists.log; exit 1)
+
+$(HANDOFF_WORK)/$(DESIGN_NAME)_%.sdc: $(RESULTS)/6_final.odb $(LEVEL_SDC_FILE) flow/common/write_mode_sdc.tcl $(HANDOFF_SPEF)
+	mkdir -p $(HANDOFF_WORK)/logs
+	SDC_MODE=$* ODB_FILE=$(RESULTS)/6_final.odb MODE_SDC_FILE=$@ \
+	MODE_LIBS_slow="$(VIEW_LIBS_slow)" MODE_LIBS_typical="$(VIEW_LIBS_typical)" MODE_LIBS_fast="$(VIEW_LIBS_fast)" \
+	MODE_SPEF_slow=$(call view_spef,slow) MODE_SPEF_typical=$(call view_spef,typical) MODE_SPEF_fast=$(call view_spef,fast) \
+	$(LAYOUT_CMD) $(PROJECT_ROOT)/flow/common/write_mode_sdc.tcl > $(HANDOFF_WORK)/logs/$*_sdc.log 2>&1 \
+	  || (tail -20 $(HANDOFF_WORK)/logs/$*_sdc.log; exit 1)
+
 .PHONY: handoff
-handoff:
+handoff: $(VIEW_FILES) $(HANDOFF_NETLISTS) $(HANDOFF_SDC)
 	test "$(LEVEL)" = puffin_dts || (echo "handoff: run with LEVEL=puffin_dts"; exit 1)
+	test "$(VIEW_STAGE)" = final || (echo "handoff: views must come from the routed top"; exit 1)
+	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/tile
-	cp $(VIEWS_DIR)/$(DESIGN_NAME).gds $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME)_*.lib $(HANDOFF_DIR)/
-	cp $(RESULTS)/6_final.v $(HANDOFF_DIR)/$(DESIGN_NAME).v
-	cp $(RESULTS)/6_final.spef $(HANDOFF_DIR)/$(DESIGN_NAME).spef
-	cp $(PROJECT_ROOT)/constraints/$(DESIGN_NAME).sdc $(HANDOFF_DIR)/
-	cp $(TILE_VIEWS)/puffin_tile.lef $(TILE_VIEWS)/puffin_tile_*.lib $(HANDOFF_DIR)/tile/
-	ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/tile
+	cp $(VIEW_FILES) $(HANDOFF_NETLISTS) $(HANDOFF_SDC) $(HANDOFF_DIR)/
+	cp $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB) $(TILE_TYPICAL_LIB) $(HANDOFF_DIR)/tile/
+	python3 scripts/handoff_manifest.py --root $(PROJECT_ROOT) --design $(DESIGN_NAME) \
+	  --layout $(RESULTS) --tile-views $(TILE_VIEWS) $(HANDOFF_DIR)
+
+# VIEW CHECK
+# The hand-off's manifest, the abstract against the final DEF and the
+# netlist, and each timing view against the routed top timed from its
+# netlist and parasitics at the view's corner. check-views-cases runs the
+# bad inputs of tests/cases, each of which must fail its part.
+CHECK_VIEWS_DIR = $(BUILD)/check_views
+CHECK_BLOCKED_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+CHECK_VIEWS = python3 scripts/check_views.py --handoff $(HANDOFF_DIR) --design $(DESIGN_NAME) --tile puffin_tile \
+  --def $(RESULTS)/6_final.def --sdc $(LEVEL_SDC_FILE) --work $(CHECK_VIEWS_DIR) \
+  --layout-cmd "$(LAYOUT_CMD)" --blocked-layers "$(CHECK_BLOCKED_LAYERS)" \
+  --libs-slow "$(filter-out $(TILE_SLOW_LIB),$(TIMING_SLOW_LIBS))" \
+  --libs-fast "$(filter-out $(TILE_FAST_LIB),$(TIMING_FAST_LIBS))" \
+  --libs-typical "$(filter-out $(TILE_TYPICAL_LIB),$(TIMING_TYPICAL_LIBS))"
+
+.PHONY: check-views check-views-cases
+check-views:
+	$(if $(filter puffin_dts,$(DESIGN_NAME)),,$(error check-views needs LEVEL=puffin_dts))
+	$(CHECK_VIEWS)
+
+check-views-cases:
+	$(if $(filter puffin_dts,$(DESIGN_NAME)),,$(error check-views-cases needs LEVEL=puffin_dts))
+	$(CHECK_VIEWS) $(foreach case,$(sort $(wildcard tests/cases/views_*.sed)),--case $(case))
 
 # README PICTURE
 # A small picture of a finished level at 4 um a pixel, committed as
