@@ -71,7 +71,8 @@
       "+test=backpressure",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=near_cut"
+      "+test=near_cut",
+      "+test=stalls"
     ]
   },
   "spec": "doc/specification.rst",
