@@ -1,0 +1,1 @@
++pace_shift=40
