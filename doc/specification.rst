@@ -1329,6 +1329,13 @@ an event that runs a loop.
    * - ``+test=near_cut``
      - tracks whose minimum lies near the cut threshold, for four thresholds, with exact displaced
        and dropped counts
+   * - ``+test=stalls``
+     - ``cand_ready`` held low until both cut banks and the inputs are full, then each event's last
+       beat taken a set time after its first, so that the next event's hand-outs meet the end of
+       the loop's last slot. The release sweeps from early in that slot to past the event boundary,
+       for last slots of 1 to ``NUM_TILES`` tracks. Prints ``FIGURE stall_cycles N`` from STALLS,
+       and fails below 400 cycles or when a tile's vertex tags in the last two slots were not
+       checked through a stall
 
 Sign-off is the installed ``signoff`` command, configured in ``signoff/`` for each level. It
 checks the benches on the RTL and netlists, coverage and mutants, equivalence, clock-domain
