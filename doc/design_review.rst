@@ -152,11 +152,12 @@ follows the fixed plan. Each row has a test or run in the project.
      - The tag delay line and the sampling of ``min_update`` and ``min_done`` advance on the same
        registered ``pipe_en`` copy that the tiles receive. The cut queue's room check allows for
        the extra cycle.
-     - top ``+test=stalls`` (556 stall cycles at four tiles, each with the last two slots of an
-       event in the tiles, tags of every tile checked), top ``+test=tags`` with stalls, tile
-       ``+test=stall``. With four tiles the loop holds only between events, so the room check is
-       not reached by the sign-off bench. The same run at six tiles, on the bench top
-       ``puffin_dts_tiles_tb``, holds 102 cycles in phase 15 for cut room and passes.
+     - top ``+test=stalls`` (552 stall cycles at four tiles in the sign-off figure
+       ``bench_stall_cycles``, each with the last two slots of an event in the tiles, tags of every
+       tile checked), top ``+test=tags`` with stalls, tile ``+test=stall``. With four tiles the
+       loop holds only between events, so the room check is not reached by the sign-off bench.
+       The same run at six tiles, on the bench top ``puffin_dts_tiles_tb``, holds 102 cycles in
+       phase 15 for cut room and passes.
    * - 17
      - An asynchronous reset changes handshake data while the other domain captures it.
      - serious
