@@ -134,6 +134,23 @@ stage-table:
 	TECH_LEF=$(KIT_DIR)/lef/sg13g2_tech.lef SC_LEF=$(KIT_DIR)/lef/sg13g2_stdcell.lef \
 	$(LAYOUT_CMD) $(PROJECT_ROOT)/scripts/stage_table.tcl
 
+# CLOCK TREE REPORT
+# The tree of one clock by branch: buffers, levels and latency at the slow
+# corner. With an empty CLOCK_REPORT_SPEF the wires of a layout before
+# detailed routing are estimated, from its global route if it has one.
+CLOCK_REPORT_NAME ?= clk
+CLOCK_REPORT_ODB ?= $(RESULTS)/6_final.odb
+CLOCK_REPORT_SDC ?= $(RESULTS)/6_final.sdc
+CLOCK_REPORT_SPEF ?= $(RESULTS)/6_final.spef
+CLOCK_REPORT_FILE ?= $(BUILD)/clock_report.rst
+
+.PHONY: clock-report
+clock-report:
+	mkdir -p $(dir $(CLOCK_REPORT_FILE))
+	CLOCK_NAME=$(CLOCK_REPORT_NAME) ODB_FILE=$(CLOCK_REPORT_ODB) TIMING_SDC_FILE=$(CLOCK_REPORT_SDC) \
+	SPEF_FILE=$(CLOCK_REPORT_SPEF) REPORT_FILE=$(CLOCK_REPORT_FILE) \
+	$(LAYOUT_CMD) $(PROJECT_ROOT)/flow/common/clock_report.tcl
+
 # TOOLS
 versions:
 	$(TOOL_VERSIONS)

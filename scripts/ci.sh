@@ -40,6 +40,18 @@ floorplan_bad_case() {
     && [ "$(grep -c "^FAIL" "$report")" -eq 2 ]
 }
 
+# The clock report must stop on a layout without a tree, not print zeros.
+clock_report_bad_case() {
+  local report=$OUT/clock_report_bad_case.txt
+  if make -f Makefile -f tests/cases/clock_report_no_tree.mk clock-report "$@" > "$report" 2>&1; then
+    cat "$report"
+    echo "the clock report passed a layout without a clock tree"
+    return 1
+  fi
+  cat "$report"
+  grep -q "FLW-0996" "$report"
+}
+
 # FUNCTION
 step tile_function signoff run signoff/puffin_tile.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$OUT/tile_function"
 step top_function signoff run signoff/puffin_dts.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$OUT/top_function"
@@ -63,6 +75,7 @@ step top_early signoff run signoff/puffin_dts.toml --early build/puffin_dts/synt
 step top_place make def LEVEL=puffin_dts TILE_VIEWS="$PWD/$TILE_VIEWS" NUM_CORES="$THREADS"
 step top_floorplan_targets make check-floorplan LEVEL=puffin_dts TILE_VIEWS="$PWD/$TILE_VIEWS"
 step floorplan_bad_case floorplan_bad_case LEVEL=puffin_dts TILE_VIEWS="$PWD/$TILE_VIEWS"
+step clock_report_bad_case clock_report_bad_case LEVEL=puffin_dts TILE_VIEWS="$PWD/$TILE_VIEWS"
 
 if [ -n "$failures" ]; then
   echo "failed:$failures"

@@ -63,8 +63,13 @@ simulation and equivalence tools, their versions and the step each runs are list
 - `.ci/run` is the test command. It installs what is missing and runs `scripts/ci.sh`: both
   levels' function checks with coverage and mutants, the tile through placement with its floorplan
   targets, equivalence and early constraint checks, the four-state reset simulations, and the top
-  through placement with its floorplan targets and a bad settings case that must fail. It took
+  through placement with its floorplan targets and a bad settings case that must fail, and the
+  clock report on the placed top, which must stop because it has no tree yet. It took
   26 minutes on a busy 15-core machine.
+- `make clock-report LEVEL=puffin_dts` reports the routed top's `clk` tree branch by branch (each
+  clock gate's registers, the ungated registers, the SRAMs and the tiles): buffers, levels and
+  latency at the slow corner, with the path to the latest register. `CLOCK_REPORT_ODB`, `_SDC` and
+  `_SPEF` point it at another stage; without a SPEF it estimates the wires.
 - `make signoff` rebuilds both levels to GDS, runs the sign-off command on each, tile first, and
   the project's own checks (`scripts/signoff_all.sh`).
 
