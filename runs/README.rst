@@ -169,3 +169,21 @@ corner (hold), in func mode unless the row says otherwise.
      - 306 tracks over the adjusted capacity
      - 0 router violations
      - 1,213,182 (own cells)
+   * - ``top_09_clock_tree``
+     - top
+     - global route, clock tree without buffer distance and with a skew bound (flow mode)
+     - +0.923
+     - 0
+     - +0.100
+     - 183 tracks over the adjusted capacity, none short of tracks
+     - n/a
+     - not recorded
+   * - ``top_09_clock_tree``
+     - top
+     - finished, sign-off slack, electrical and clocks
+     - +0.671
+     - 0
+     - +0.005
+     - as above
+     - 0 router violations
+     - 1,191,950 (own cells, flow's report)
