@@ -134,6 +134,22 @@ stage-table:
 	TECH_LEF=$(KIT_DIR)/lef/sg13g2_tech.lef SC_LEF=$(KIT_DIR)/lef/sg13g2_stdcell.lef \
 	$(LAYOUT_CMD) $(PROJECT_ROOT)/scripts/stage_table.tcl
 
+# SIZE TABLE
+# Cells, flops, clock gates and area per unit of the synthesized level, what
+# drives them, and the placed cells that the level's measured ratio of placed
+# to synthesized cells gives (Puffin-DTS specification, section Size and
+# NUM_TILES). SIZE_FORMAT=rst prints the table for the specification.
+SIZE_RATIO_puffin_tile = 22141/20880
+SIZE_RATIO_puffin_dts = 54628/47171
+SIZE_NETLIST ?= $(NETLIST)
+SIZE_FORMAT ?= text
+
+.PHONY: size-table
+size-table: $(SIZE_NETLIST)
+	python3 $(PROJECT_ROOT)/scripts/size_table.py --level $(DESIGN_NAME) --netlist $(SIZE_NETLIST) \
+	  --liberty $(firstword $(TIMING_SLOW_LIBS)) $(addprefix --macro-liberty ,$(ADDITIONAL_SLOW_LIBS)) \
+	  --rtl $(VERILOG_FILES) --ratio $(SIZE_RATIO_$(DESIGN_NAME)) --format $(SIZE_FORMAT)
+
 # TOOLS
 versions:
 	$(TOOL_VERSIONS)

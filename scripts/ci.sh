@@ -40,9 +40,25 @@ floorplan_bad_case() {
     && [ "$(grep -c "^FAIL" "$report")" -eq 2 ]
 }
 
+# The size table must refuse a netlist that it cannot read, rather than
+# print a table of zeros.
+size_table_bad_case() {
+  local report=$OUT/size_table_bad_case.txt
+  if make size-table LEVEL=puffin_tile SIZE_NETLIST=tests/cases/size_table_unmapped.v > "$report" 2>&1; then
+    cat "$report"
+    echo "the size table read an unmapped netlist"
+    return 1
+  fi
+  cat "$report"
+  grep -q "^size_table: FAIL .*cannot parse netlist" "$report"
+}
+
 # FUNCTION
 step tile_function signoff run signoff/puffin_tile.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$OUT/tile_function"
 step top_function signoff run signoff/puffin_dts.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$OUT/top_function"
+
+# SIZE TABLE
+step size_table_bad_case size_table_bad_case
 
 # TILE THROUGH PLACEMENT
 step tile_place make def LEVEL=puffin_tile NUM_CORES="$THREADS"
