@@ -16,6 +16,7 @@
     "rtl/puffin_track_feeder.sv",
     "rtl/puffin_vertex_feeder.sv",
     "rtl/puffin_loop_control.sv",
+    "rtl/puffin_tag_line.sv",
     "rtl/puffin_tile_port.sv",
     "rtl/puffin_cut.sv",
     "rtl/puffin_pair_math.sv",
