@@ -611,16 +611,19 @@ beyond the event's vertex count are sent with ``bc_valid`` = 0, and ``bc_first``
 cycle of each slot. An event takes ``ceil(tracks / NUM_TILES) * 16`` enabled cycles.
 
 The top's loop controller computes ``advance`` in each cycle. For each tile a port module keeps
-copy registers at the tile's west edge: ``pipe_en_q <= advance``, ``bc_*_q`` and the slot tag load
-the next broadcast when ``advance`` is 1, and ``ld_valid`` and ``ld_track`` are registered in the
-same way. The tile's ``pipe_en`` pin is ``pipe_en_q``, and the tile captures ``bc_*_q`` at an edge
-where ``pipe_en_q`` is 1.
+copy registers at the tile's west edge: ``pipe_en_q <= advance``, and ``bc_*_q`` load the next
+broadcast when ``advance`` is 1. ``ld_valid`` and ``ld_track[131:0]`` are registered in the same
+way, and the track id pins ``ld_track[143:132]``, which the tile does not read, are held low. The
+tile's ``pipe_en`` pin is ``pipe_en_q``, and the tile captures ``bc_*_q`` at an edge where
+``pipe_en_q`` is 1.
 
 The slot position is carried to the tile results by a tag delay line of D = L + 2 = 18 registers.
-``tag[0]`` loads beside ``bc_*_q`` when ``advance`` is 1, and ``tag[1]`` to ``tag[17]`` shift at
-edges where ``pipe_en_q`` is 1. They use the same registered copy that the tiles receive, so
-``tag[1]`` stands beside the tile's stage 0 and ``tag[17]`` beside stage 16, and ``tag[17]``
-belongs to the result on the tile pins (Puffin-DTS design review, rows 1 and 16).
+The tiles advance together and every port's ``pipe_en_q`` is the same register of ``advance``, so
+one line (``puffin_tag_line``) serves all tiles. ``tag[0]`` loads when ``advance`` is 1, as
+``bc_*_q`` do, and ``tag[1]`` to ``tag[17]`` shift at edges where tile 0's ``pipe_en_q`` is 1.
+They use the registered copy that the tiles receive, so ``tag[1]`` stands beside the tiles'
+stage 0 and ``tag[17]`` beside stage 16, and ``tag[17]`` belongs to the results on the tile pins
+(Puffin-DTS design review, rows 1 and 16).
 
 A result on the tile pins is fresh in the cycle after an edge where ``pipe_en_q`` was 1. The top
 samples ``min_update`` and ``min_done`` only in such a cycle, using ``pipe_en_q`` delayed by one
@@ -1161,11 +1164,706 @@ gates, ties and placement repair, before the clock tree.
      - +99,474
 
 ``NUM_TILES`` is therefore 4, the smallest count allowed. The placed total misses the size target
-by 63%, because the top's own logic is 3.4 times its estimate of 16,000 cells. The pair unit alone
-holds a second chi-square datapath with its fifteen multipliers, the pair front end with seven
-more, a 132-bit delay line of eleven stages and a 27-stage tag line (6,649 of the top's 11,568
-flops). The estimate for five and six tiles adds one placed tile each and leaves the top as
-placed. The miss is listed as open.
+by 63%, because the top's own logic is 3.4 times its estimate of 16,000 cells. `Size by unit`_
+shows where the cells are. The pair unit holds 81% of the top's own cells: a second chi-square
+datapath with its fifteen multipliers (43% of the top on its own), the pair front end with twelve
+more partial-product arrays, the 132-bit difference line of stages 1 to 12 and the 32-bit tag line
+of stages 1 to 27 (6,587 of the top's 11,242 flops). The estimate for five and six tiles adds one
+placed tile each and leaves the top as placed. The miss is listed as open.
+
+Size by unit
+------------
+
+``make size-table LEVEL=puffin_tile`` and ``make size-table LEVEL=puffin_dts TILE_VIEWS=DIR``
+count a level's synthesized netlist by unit (``scripts/size_table.py``). The unit tables below
+join its ``SIZE_FORMAT=rst`` output for the frozen RTL and for this RTL, with the first estimate
+added. Registers, clock gates and macros belong to the unit of their RTL path. A logic cell
+belongs to the unit whose registers, gates or macros it feeds, and logic that feeds several units
+is counted apart. Cells are standard cells. Macros are named beside their unit and are not
+counted. The planned placed cells are the synthesized cells times the level's ratio from the
+first placements above, 22,141 / 20,880 = 1.0604 for the tile and 54,628 / 47,171 = 1.1581 for
+the top. The first estimate was made per level only, so it stands on the level rows.
+
+Before is the frozen RTL (commit ``5fa726d``). After is the RTL with the removals listed in
+`Cells without function`_. The frozen top synthesizes to 47,214 standard cells (47,225 in
+synthesis' own count, which takes in the 11 macros), where the first placement's synthesis gave
+47,171. The difference is the pair unit's third read cycle, the last change before the freeze,
+and synthesis' own variation, which moved untouched units by up to 50 cells between the runs
+here.
+
+.. list-table:: Planned size at ``NUM_TILES`` = 4
+   :header-rows: 1
+
+   * - Level
+     - First estimate
+     - Synthesized before
+     - Planned placed before
+     - Synthesized after
+     - Planned placed after
+   * - tile
+     - 18,000
+     - 20,880
+     - 22,141
+     - 20,880
+     - 22,141
+   * - top's own logic
+     - 16,000
+     - 47,214
+     - 54,678
+     - 46,701
+     - 54,084
+   * - four tiles and the top
+     - 88,000
+     - 130,734
+     - 143,242
+     - 130,221
+     - 142,648
+
+The corrected planned size is 142,648 placed cells at ``NUM_TILES`` = 4, four tiles of 22,141 and
+54,084 for the top's own logic, 62% over the target. The removals take 594 planned cells off the
+top (1.1%) and leave the tile as it was, so the miss stands. The tile's netlist is the same before
+and after, byte for byte.
+
+.. list-table:: Tile by unit
+   :header-rows: 1
+   :widths: 34 10 8 7 7 10 7 9
+
+   * - Unit
+     - First estimate
+     - Cells
+     - Flops
+     - Clock gates
+     - Area (um2)
+     - Share
+     - Planned placed
+   * - **chi-square datapath**
+     -
+     - 20,313
+     - 1,870
+     - 0
+     - 267,973
+     - 97.3%
+     - 21,540
+   * - distance products (stages 1-2)
+     -
+     - 4,765
+     - 272
+     - 0
+     - 56,631
+     - 22.8%
+     - 5,053
+   * - slope variance products (4-5)
+     -
+     - 1,807
+     - 108
+     - 0
+     - 21,864
+     - 8.7%
+     - 1,916
+   * - reciprocal x (7-12)
+     -
+     - 2,535
+     - 223
+     - 0
+     - 32,864
+     - 12.1%
+     - 2,688
+   * - reciprocal y (7-12)
+     -
+     - 2,534
+     - 223
+     - 0
+     - 32,860
+     - 12.1%
+     - 2,687
+   * - residual squares (11-12)
+     -
+     - 2,083
+     - 148
+     - 0
+     - 25,868
+     - 10.0%
+     - 2,209
+   * - weighted squares (13-14)
+     -
+     - 4,615
+     - 212
+     - 0
+     - 52,176
+     - 22.1%
+     - 4,894
+   * - delay lines, sums, saturation
+     -
+     - 1,974
+     - 684
+     - 0
+     - 45,710
+     - 9.5%
+     - 2,093
+   * - **track registers (next, stage 0)**
+     -
+     - 267
+     - 266
+     - 0
+     - 13,044
+     - 1.3%
+     - 283
+   * - **vertex and side bits (stage 0 to 15)**
+     -
+     - 124
+     - 114
+     - 0
+     - 5,670
+     - 0.6%
+     - 131
+   * - **minimum (stage 16)**
+     -
+     - 151
+     - 19
+     - 0
+     - 2,068
+     - 0.7%
+     - 160
+   * - **clock gates**
+     -
+     - 4
+     - 0
+     - 3
+     - 98
+     - 0.0%
+     - 4
+   * - **shared by several units**
+     -
+     - 21
+     - 0
+     - 0
+     - 140
+     - 0.1%
+     - 22
+   * - **level total**
+     - 18,000
+     - 20,880
+     - 2,269
+     - 3
+     - 288,992
+     - 100.0%
+     - 22,141
+
+.. list-table:: What drives the tile's counts
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Unit
+     - Drivers, read from the RTL (registers as stages x bits)
+   * - distance products (stages 1-2)
+     - five two-stage multipliers: ``tx * dz`` and ``ty * dz`` (14 x 16), ``Cxtx * dz`` and
+       ``Cyty * dz`` (12 x 16), ``dz * dz`` (16 x 16 square), 272 flops of partial products and
+       products
+   * - slope variance products (4-5)
+     - ``zz * Ctxtx`` and ``zz * Ctyty`` (16 x 12)
+   * - reciprocal x, reciprocal y (7-12)
+     - each a 32-entry seed table and two 16 x 15 multipliers, with seed 4 x 14, shift 6 x 4 and
+       error 16
+   * - residual squares (11-12)
+     - ``dx * dx`` and ``dy * dy`` (16 x 16 squares)
+   * - weighted squares (13-14)
+     - ``sx * rx`` and ``sy * ry`` (31 x 16), the widest multipliers
+   * - delay lines, sums, saturation
+     - ``dx`` and ``dy`` 8 x 16 (stages 3 to 10, the residuals wait for the reciprocals), ``ax``
+       and ``ay`` 3 x 16, ``Ctxtx`` and ``Ctyty`` 3 x 12, ``x``, ``y``, ``vx``, ``vy`` 2 x 16,
+       ``Cxx`` and ``Cyy`` 2 x 12, shifts 2 x 4, the residual sums and saturations
+   * - track registers
+     - next-track and stage-0 track registers, 2 x 132
+   * - vertex and side bits
+     - stage-0 vertex 48, valid, first, last and loaded lines 4 x 15
+   * - minimum
+     - ``min_chi2`` 16 and its compare
+
+.. list-table:: Top by unit
+   :header-rows: 1
+   :widths: 30 8 7 7 7 7 6 9 6 8
+
+   * - Unit
+     - First estimate
+     - Cells before
+     - Flops before
+     - Cells after
+     - Flops after
+     - Clock gates
+     - Area (um2)
+     - Share
+     - Planned placed
+   * - **track feeder** (3 macros)
+     -
+     - 1,275
+     - 703
+     - 1,290
+     - 703
+     - 7
+     - 39,822
+     - 2.8%
+     - 1,494
+   * - intake buffer and framing
+     -
+     - 787
+     - 343
+     - 799
+     - 343
+     - 2
+     - 20,860
+     - 1.7%
+     - 925
+   * - SRAM wrappers (3 macros)
+     -
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0.0%
+     - 0
+   * - banks, port, read register
+     -
+     - 488
+     - 360
+     - 491
+     - 360
+     - 5
+     - 18,962
+     - 1.1%
+     - 569
+   * - **vertex feeder** (1 macro)
+     -
+     - 1,851
+     - 1,341
+     - 1,868
+     - 1,341
+     - 37
+     - 71,048
+     - 4.0%
+     - 2,163
+   * - intake buffer and framing
+     -
+     - 363
+     - 147
+     - 369
+     - 147
+     - 2
+     - 9,100
+     - 0.8%
+     - 427
+   * - event queue
+     -
+     - 340
+     - 272
+     - 343
+     - 272
+     - 16
+     - 14,272
+     - 0.7%
+     - 397
+   * - broadcast bank
+     -
+     - 864
+     - 821
+     - 864
+     - 821
+     - 16
+     - 40,924
+     - 1.9%
+     - 1,001
+   * - SRAM wrapper (1 macro)
+     -
+     - 1
+     - 0
+     - 1
+     - 0
+     - 0
+     - 5
+     - 0.0%
+     - 1
+   * - copy engine and port
+     -
+     - 283
+     - 101
+     - 291
+     - 101
+     - 3
+     - 6,747
+     - 0.6%
+     - 337
+   * - **loop control**
+     -
+     - 597
+     - 88
+     - 583
+     - 88
+     - 0
+     - 8,946
+     - 1.2%
+     - 675
+   * - **tile ports**
+     -
+     - 2,140
+     - 1,176
+     - 1,916
+     - 912
+     - 14
+     - 55,124
+     - 4.1%
+     - 2,219
+   * - broadcast and enable copies
+     -
+     - 882
+     - 204
+     - 933
+     - 204
+     - 4
+     - 17,851
+     - 2.0%
+     - 1,080
+   * - load copies
+     -
+     - 591
+     - 580
+     - 543
+     - 532
+     - 4
+     - 26,244
+     - 1.2%
+     - 629
+   * - vertex tag lines
+     -
+     - 292
+     - 288
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+   * - result capture
+     -
+     - 375
+     - 104
+     - 366
+     - 104
+     - 4
+     - 7,441
+     - 0.8%
+     - 424
+   * - slot tag line
+     -
+     - none
+     - none
+     - 74
+     - 72
+     - 2
+     - 3,589
+     - 0.2%
+     - 86
+   * - **cut** (3 macros)
+     -
+     - 635
+     - 438
+     - 646
+     - 438
+     - 6
+     - 23,422
+     - 1.4%
+     - 748
+   * - descriptors
+     -
+     - 180
+     - 154
+     - 181
+     - 154
+     - 2
+     - 7,812
+     - 0.4%
+     - 210
+   * - SRAM wrappers (3 macros)
+     -
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0.0%
+     - 0
+   * - queue, read-back, memory port
+     -
+     - 455
+     - 284
+     - 465
+     - 284
+     - 4
+     - 15,609
+     - 1.0%
+     - 539
+   * - **pair unit**
+     -
+     - 38,069
+     - 6,651
+     - 37,743
+     - 6,587
+     - 5
+     - 619,095
+     - 80.8%
+     - 43,710
+   * - pair math
+     -
+     - 33,198
+     - 5,380
+     - 32,864
+     - 5,316
+     - 1
+     - 525,017
+     - 70.4%
+     - 38,059
+   * - pair math: chi-square datapath
+     -
+     - 20,310
+     - 1,870
+     - 19,977
+     - 1,806
+     - 0
+     - 262,989
+     - 42.8%
+     - 23,135
+   * - pair math: reciprocal
+     -
+     - 2,504
+     - 223
+     - 2,501
+     - 223
+     - 0
+     - 32,741
+     - 5.4%
+     - 2,896
+   * - pair math: difference line (1-12)
+     -
+     - 2,259
+     - 1,584
+     - 2,283
+     - 1,584
+     - 0
+     - 84,376
+     - 4.9%
+     - 2,644
+   * - pair math: tag line (1-27)
+     -
+     - 864
+     - 864
+     - 864
+     - 864
+     - 0
+     - 42,326
+     - 1.9%
+     - 1,001
+   * - pair math: products, zs and side lines
+     -
+     - 7,261
+     - 839
+     - 7,239
+     - 839
+     - 1
+     - 102,585
+     - 15.5%
+     - 8,383
+   * - sorter
+     -
+     - 4,447
+     - 1,053
+     - 4,453
+     - 1,053
+     - 2
+     - 81,358
+     - 9.5%
+     - 5,157
+   * - descriptor, read sequence, track i
+     -
+     - 424
+     - 218
+     - 426
+     - 218
+     - 2
+     - 12,721
+     - 0.9%
+     - 493
+   * - **APB registers and crossings**
+     -
+     - 2,280
+     - 1,169
+     - 2,289
+     - 1,169
+     - 18
+     - 69,434
+     - 4.9%
+     - 2,651
+   * - **reset synchronizers**
+     -
+     - 4
+     - 4
+     - 4
+     - 4
+     - 0
+     - 196
+     - 0.0%
+     - 5
+   * - **tiles** (4 macros)
+     -
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0.0%
+     - 0
+   * - **shared by several units**
+     -
+     - 363
+     - 0
+     - 362
+     - 0
+     - 0
+     - 3,334
+     - 0.8%
+     - 419
+   * - **level total** (11 macros)
+     - 16,000
+     - 47,214
+     - 11,570
+     - 46,701
+     - 11,242
+     - 87
+     - 890,422
+     - 100.0%
+     - 54,084
+
+.. list-table:: What drives the top's counts
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Unit
+     - Drivers, read from the RTL (registers as copies x stages x bits)
+   * - track feeder
+     - two-beat input buffer 2 x 159 (track, event number, flags), SRAM write data 144, read
+       register 144, two bank entries of 21
+   * - vertex feeder
+     - broadcast bank 16 x 48 with its capture register 48, event queue 16 x 17, two-beat input
+       buffer 2 x 63, SRAM write data 48
+   * - loop control
+     - pairing, slot engine and descriptor, 88 flops
+   * - tile ports: broadcast and enable copies
+     - 4 x 51, one copy beside each tile's pins
+   * - tile ports: load copies
+     - 4 x 133 after, 4 x 145 before
+   * - tile ports: vertex tag lines and slot tag line
+     - 4 x 18 x 4 before, one line of 18 x 4 after
+   * - tile ports: result capture
+     - 4 x 26
+   * - cut
+     - two descriptor entries of 77, capture register 148 (the bits of the cut word that the pair
+       unit reads), cut fields 3 x 28 on their way to the cut memory
+   * - pair math: chi-square datapath
+     - the tile's datapath again: 15 two-stage multipliers, its reciprocals' included
+   * - pair math: reciprocal
+     - two 16 x 15 multipliers
+   * - pair math: difference line
+     - 12 x 132, the summed track from stage 1 to the chi-square's input at stage 12
+   * - pair math: tag line
+     - 27 x 32, the two tracks' ids and vertex indices beside the pair
+   * - pair math: products, zs and side lines
+     - twelve partial-product arrays (``nx``, ``ny``, ``qx``, ``qy`` each in two 16 x 7 or
+       14 x 7 halves, ``num * y1`` in four 15 x 8 and 16 x 8 parts), ``zs`` 16 x 16, numerator
+       6 x 31, valid 27 and rejected 24
+   * - sorter
+     - insertion list 8 x 64 with eight compares, output bank 7 x 64 and ``cand_data`` 64
+   * - pair unit's own
+     - track i 132, descriptor 61, read sequence
+   * - APB registers and crossings
+     - ten 32-bit counters with their held copy and snapshot (3 x 10 x 32), settings 3 x 48,
+       ``prdata`` 32
+
+Cells without function
+----------------------
+
+Synthesis keeps every register, the constant and the equal ones included, so that the netlist
+pairs with the RTL. Registers that nothing reads are still removed: the cut's 172-bit capture
+register keeps the 148 bits that the pair unit reads. A register that feeds only an unread pin of
+the tile survives at the top, which sees the tile as a macro. The size table therefore lists for
+review the registers loaded from a constant, the registers that reach no port or macro pin, and
+the registers and clock gates that always hold the same value as another. We checked each in the
+RTL and its uses, and looked along every delay line for a field carried past the stage that uses
+it. The review found nothing in the tile. Three groups in the top serve no function and were
+removed. The schedule, latency, word layouts and both levels' ports are unchanged, and both
+benches pass. The tile's id pins now carry zero, which the tile does not read.
+
+.. list-table:: Removed
+   :header-rows: 1
+   :widths: 30 40 10 20
+
+   * - Registers
+     - Why they serve no function
+     - Flops
+     - Saving
+   * - ``vx_s1``, ``vy_s1``, ``vx_s2``, ``vy_s2`` of the pair math's chi-square
+     - The pair vertex is (0, 0, ``zs``), so they load zero at every edge, and two 22-bit
+       subtractions of zero follow them. ``puffin_chi2`` takes ``ON_AXIS``, set by the pair math,
+       and ties these terms to zero. The tile's instance keeps the default.
+     - 64
+     - 251 cells, 4,523 um2, 291 planned placed cells
+   * - the slot tag lines of tile ports 1 to 3, with their shift gates
+     - The tiles advance together and each port's ``pipe_en_q`` is the same register of
+       ``advance``, so the four lines always held the same tags. One line
+       (``puffin_tag_line``) now serves every port.
+     - 216, and 2 gates
+     - tile ports 2,138 to 1,958 cells (208 planned placed cells), 9,932 um2 at the level
+   * - the copies of the track id, ``ld_track[143:132]``, in each tile port
+     - The tile does not read its id pins. They are now held low.
+     - 48
+     - load copies 591 to 543 cells and 2,351 um2. Placement adds a tie cell for each of the
+       48 pins, so the placed count keeps about the same.
+
+.. list-table:: Kept
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Candidate from the review
+     - Why it stays
+   * - per-tile broadcast and enable copies (``tile_bc_vertex``, ``tile_bc_valid``,
+       ``tile_bc_first``, ``tile_pipe_en`` and the broadcast gates of ports 1 to 3, equal to
+       port 0's)
+     - Each drives its own tile's pins from beside them, at the tile's west edge (`Floorplan`_).
+       One register for all tiles would drive pins along the whole 1.4 mm tile column, where the
+       tile's port budgets take a register beside every input.
+   * - ``fresh`` of ports 1 to 3, equal to port 0's
+     - Each port samples its tile's results with the delayed enable beside it, and that sample
+       gates the port's result capture into the cut queue (Puffin-DTS design review, row 16).
+   * - ``count_pulse`` bits 1 and 2 of the APB registers, equal to the track feeder's
+       ``port_write`` and the cut's ``stage_a_valid``
+     - The counter pulses are registered beside the counters because they come from all over the
+       core. Taking the feeder's and the cut's registers would put the long wires back into the
+       count path.
+   * - the tag line's load gate, equal to the tile ports' broadcast gates
+     - Every register group with an enable has its own gate (`Clock`_), and the tag line's
+       first register is not beside any one port.
+   * - the reset synchronizers' stages and the APB's ``start_delay`` and ``started``, loaded from
+       a constant 1
+     - They are the reset release and the two-cycle start after an APB reset.
+   * - the cut word's minimum chi-square [159:144] and track number [171:164], carried through
+       the cut's stage A, stage B and port registers (3 x 24 flops) into the cut memory
+     - They are fields of the cut word (`Word layouts`_) and are written as its format gives.
+       Nothing reads them back, and the capture register leaves them out. Whether the cut word
+       keeps them is left open.
+   * - the pair math's difference, ``zs`` and tag lines and the side lines of both levels
+     - Each field goes exactly to the stage that uses it: the difference track to the
+       chi-square's input at stage 12, ``zs``, the tag and the valid and rejected bits to the
+       result at stage 27, and in the tile the side bits to stage 15.
 
 RTL freeze
 ==========
@@ -1175,6 +1873,11 @@ memory words three cycles after the grant). At that commit both benches pass wit
 and branches covered, the tile has passed a whole sign-off run and the top has been routed on it.
 From here an RTL change needs a reason from a report, a review or a failing test, and is recorded
 in ``runs/``.
+
+The removals of `Cells without function`_ came since, from the size table's review (record
+``top_09_unit_size``). They change no function, and the tile's netlist stays the same, but
+``puffin_chi2.sv`` is one of the tile's sources, so the tile needs a whole sign-off run on this
+RTL before the top's next one.
 
 The outline follows from the placed tile:
 

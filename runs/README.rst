@@ -169,3 +169,12 @@ corner (hold), in func mode unless the row says otherwise.
      - 306 tracks over the adjusted capacity
      - 0 router violations
      - 1,213,182 (own cells)
+   * - ``top_09_unit_size``
+     - both
+     - synthesis, benches
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 890,422 (own cells, synthesized)
