@@ -21,7 +21,9 @@ The picture is the finished top of run record `top_06_capacitance_margin`, drawn
 because the run was made without `--record`; it is listed in `signoff/pending` and needs the next
 whole run. The size target is missed (see below). The figures come from the layouts built from
 commit `c6bfc65`, with the runs named in each row; [runs/](runs/README.rst) has the records and
-`signoff/pending` every open item.
+`signoff/pending` every open item. Since then three groups of registers without function have left
+the top's RTL (record `top_09_unit_size`). Both benches pass on it, but neither level has been
+built or signed off again, and the tile needs a whole run on it before the top's next one.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -60,6 +62,8 @@ simulation and equivalence tools, their versions and the step each runs are list
 
 - `make synth|floorplan|place|cts|route|finish LEVEL=puffin_tile|puffin_dts` builds a level stage
   by stage in `build/LEVEL/`. The top reads the tile's views from `make views LEVEL=puffin_tile`.
+- `make size-table LEVEL=puffin_tile|puffin_dts` counts the synthesized level by unit, with the
+  planned placed cells and a review of constant, unread and equal registers.
 - `.ci/run` is the test command. It installs what is missing and runs `scripts/ci.sh`: both
   levels' function checks with coverage and mutants, the tile through placement with its floorplan
   targets, equivalence and early constraint checks, the four-state reset simulations, and the top
