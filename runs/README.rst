@@ -196,3 +196,12 @@ corner (hold), in func mode unless the row says otherwise.
      - as above
      - 0 router violations
      - 1,191,950 (own cells, flow's report)
+   * - ``top_12_unit_size``
+     - both
+     - synthesis, benches
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 890,422 (own cells, synthesized)
