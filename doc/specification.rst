@@ -1903,26 +1903,34 @@ placement.
                                  clk rst_n   APB   scan
      +---------------------------------------------------------------+
      | [512x64 track]  [512x64 track]        APB, crossings  |       |
-     |   read registers, routing channel                     | [cut] |
-     | feeder  | tile NUM_TILES-1        |[cut]  cut,        |       |
-     | logic,  |-------------------------|[   ]  pair unit,  |       |
-  -->| vertex  |  ...                    |[   ]  sorter      | cand  |-->
-  -->| bank    |-------------------------|                   | pins  |
+     |   read registers, routing channel (170 um)            | [cut] |
+     | feeder  | tile NUM_TILES-1        |   [cut]  cut,     |       |
+     | logic,  |-------------------------|   [   ]  pair     |       |
+  -->| vertex  |  ...                    |   [   ]  unit,    | cand  |-->
+  -->| bank    |-------------------------|          sorter   | pins  |
      |         | tile 0                  |                   | [cut] |
-     |   read registers, routing channel                     |       |
-     | [512x16] [256x48]                                     |       |
+     |   read registers (87 um)                              |       |
+     | [256x48] [512x16]                                     |       |
      +---------------------------------------------------------------+
 
 - The tiles stand in one column with their inputs west and results east. The plain channels
   between them are at most 40 um. The column's height sets the tile's shape, about 5:1 wide, so
-  that its pipeline runs west to east. The per-tile copy registers are placed at each tile's west
-  edge.
-- The two 512x64 track macros lie in a row along the north edge. The 512x16 and the vertex macro
-  lie along the south edge in the west part. All four have their pin edges toward the core, and a
-  channel beside each pin edge holds the read registers and the buses to the feeder.
+  that its pipeline runs west to east.
+- Each tile's input copies (broadcast, load and enable registers with their two clock gates) are
+  held by a placement region 100 um wide along that tile's west edge, so that only wire lies
+  between them and the tile pins.
+- The two 512x64 track macros lie in a row along the north edge. The vertex macro and the 512x16
+  lie along the south edge in the west part, the lower vertex macro in the corner under the feeder
+  region. All four have their pin edges toward the core, and a channel beside each pin edge holds
+  the read registers and the buses to the feeder.
+- The column is not centred between the macro rows. The north channel carries the 128 read-data
+  bits of the 512x64 macros west to the tile ports and east to the cut, and their 128 write-data
+  bits, so it is 170 um high, and the south channel 87 um. Centred at 126 um each, the north one
+  held most of the global-route overflow (run record ``top_11_route_overflow``).
 - The three cut macros are rotated to stand upright in the east region. Two stand one above the
   other against the east edge with their pins facing west and the candidate pin band between them.
-  The third stands west of the cut and pair logic with its pins facing east. No macro stands
+  The third stands west of the cut and pair logic with its pins facing east, 103 um east of the
+  tile column, so that the tiles' results and the settings compared with them pass it there. No macro stands
   between another macro's pin edge and the logic it serves (Puffin-DTS design review, row 10).
 - The feeder logic sits west of the tile column, next to the track and vertex pins. The cut, pair
   unit and sorter sit east of it, next to the candidate pins.
@@ -1953,6 +1961,12 @@ Clock
   which are both gated by ``pipe_en_q``.
 - Crossings use ``puffin_sync`` and resets use ``puffin_reset_sync``.
 - The SRAM clocks may arrive early to give the slow read path more of the period.
+- The top's tree is built with no buffer distance and a skew bound of 0.25 ns. A distance of
+  160 um made it 22 levels deep with 3,166 buffers and 3.50 ns of latency. Unbounded, the tree
+  builder clocked the SRAMs up to 0.9 ns early and the registers later (run record
+  ``top_09_clock_tree``).
+- Hold into the SRAMs' address and data pins is repaired in the flow with 50 ps more uncertainty
+  than elsewhere, because sign-off's extraction reads hold there lower than the flow's.
 
 Scan
 ====
