@@ -138,9 +138,56 @@ lower in the second, well above the tile's worst slack in both.
      - +1.562
      - +2.048, +1.125
 
-Not yet covered here
---------------------
+Equivalence
+-----------
 
-The slacks are the flow's, from its own extraction. The sign-off figures of the shipped tile are in
-the whole sign-off record. The equivalence proof of the netlist with copies and the scan shift
-simulation through the chains that hold them are recorded below.
+The project's equivalence check (``make equiv``) proves the placed tile without copies equal to the
+RTL in 8 s, with the job of ``tools/equiv.sh`` (registers free, every power-up of the netlist
+acting as one of the RTL's, ``scan_en`` held at 0). With copies, no job that the checker accepts
+gave a verdict. Each run below ended with exit 2 and "no relation between the registers was
+found", mostly at the end of its time budget. Two copies of the dz bits unless the row says
+otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - job
+     - result
+   * - power-up as the RTL's (the project's job)
+     - no relation, 318 s
+   * - from a reset of ``rst_n``, unset registers fixed
+     - budget spent at 820 s
+   * - from a reset, unset registers coupled
+     - budget spent at 830 s
+   * - from a reset, unset registers unseen, or chosen after the reset
+     - budget spent at 260 s and 296 s
+   * - from a reset held for a tick of each clock, fixed or coupled
+     - budget spent at 300 s
+   * - both ways from a reset
+     - budget spent at 289 s
+   * - power-up after one settling tick of each clock
+     - no relation, 133 s
+   * - from a reset, coupled, with a list of each copy and its original as a hint
+     - budget spent at 300 s
+   * - one copy only, from a reset, fixed, coupled or unseen, with and without the hint
+     - budget spent at 211 s to 263 s
+   * - five copies of the shipped list, settled after two ticks
+     - no relation, 173 s
+   * - copies of the two stage-16 control registers, which have a reset, from a reset
+     - budget spent at 900 s
+   * - the same job on the tile without copies, from a reset
+     - equivalent, 8 s
+
+The registers copied here have no reset and are loaded through the pipeline's clock gate, so a copy
+and its original may differ from power-up until the first enabled edge. No power-up of the RTL
+gives that state, and the checker finds no relation that covers it. Sign-off's ``equiv`` and
+``rtl`` checks were not run on a tile with copies.
+
+Conclusion
+----------
+
+The clone step is off in the shipped flow (``CLONE_REGISTERS=1`` turns it on), because a netlist
+with copies has no complete proof. The list in ``flow/puffin_tile/clones.txt`` and the figures
+above stand for when a proof is found. The shipped tile has no copies, and its routed worst slack
+is the +0.583 ns of the build without them. The specification's requirement of copied high-fanout
+registers is therefore not met at this level.

@@ -128,3 +128,18 @@ worst setup slack was +0.649 ns without copies and +0.570 ns with the first list
 ``u_recip_y.u_correction.product[11]``. As in the tile, the registers left alone keep their worst
 load on a path that the multiplier logic behind it bounds, so a copy moves the load without
 shortening that path.
+
+Conclusion
+----------
+
+The second list (the eight registers marked kept) was routed once more (``O``): overflow 11 tracks,
+routed worst slack +0.366 ns at ``u_recip_y.u_correction.product[13]``, which was no longer
+copied, and the four phase bits and ``u_recip_x.u_correction.product[3]`` again above their
+figures without copies. The slacks of a register move by up to 0.2 ns from build to build here,
+so one pair of builds decides little for registers that are not on the worst path.
+
+The clone step is nevertheless off in the shipped top, as in the tile (``tile_06_register_clones``):
+the equivalence checker proved the placed top without copies equal to the RTL in 42 s and found no
+relation between copies and originals in any job it accepted, so a netlist with copies has no
+complete proof. The shipped top has no copies, and the list in ``flow/puffin_dts/clones.txt`` stands
+for when a proof is found.
