@@ -29,7 +29,7 @@ step() {
 
 # TILE
 step tile_layout make finish def views LEVEL=puffin_tile NUM_CORES="$FLOW_THREADS"
-step tile_signoff signoff run signoff/puffin_tile.toml -j "$THREADS"
+step tile_signoff signoff run signoff/puffin_tile.toml -j "$THREADS" --record
 step tile_floorplan_targets make check-floorplan LEVEL=puffin_tile
 step tile_scan_shift make scan-shift LEVEL=puffin_tile
 step tile_stage_table make stage-table LEVEL=puffin_tile
@@ -38,10 +38,17 @@ step tile_equivalence make equiv LEVEL=puffin_tile
 # TOP
 step top_layout make finish def LEVEL=puffin_dts NUM_CORES="$FLOW_THREADS"
 step top_feed_points make feed-points LEVEL=puffin_dts
-step top_signoff signoff run signoff/puffin_dts.toml -j "$THREADS"
+step top_signoff signoff run signoff/puffin_dts.toml -j "$THREADS" --record
 step top_floorplan_targets make check-floorplan LEVEL=puffin_dts
 step top_scan_shift make scan-shift LEVEL=puffin_dts
 step top_flat_timing make flat-timing LEVEL=puffin_dts
+step top_equivalence make equiv LEVEL=puffin_dts
+step top_clock_report make clock-report LEVEL=puffin_dts
+
+# HAND-OFF
+step handoff make handoff LEVEL=puffin_dts NUM_CORES="$FLOW_THREADS"
+step check_views make check-views LEVEL=puffin_dts
+step check_views_cases make check-views-cases LEVEL=puffin_dts
 
 # BOTH LEVELS
 step reset_x make reset-x
