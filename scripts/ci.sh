@@ -2,12 +2,13 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# Two lanes run side by side at pinned thread counts: the top's bench,
+# coverage and mutants in one, and everything else in the other.
 THREADS=${THREADS:-4}
+FUNCTION_THREADS=${FUNCTION_THREADS:-8}
 OUT=build/ci
+rm -rf "$OUT"
 mkdir -p "$OUT"
-passed=0
-failed=0
-failures=""
 
 step() {
   local name=$1
@@ -16,11 +17,10 @@ step() {
   local start=$SECONDS
   echo "=== $name: $*"
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
+    echo PASS > "$OUT/$name.status"
     echo "PASS $name ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    failures="$failures $name"
+    echo FAIL > "$OUT/$name.status"
     echo "FAIL $name ($((SECONDS - start)) s)"
   fi
   tail -n 12 "$log"
@@ -65,34 +65,62 @@ size_table_bad_case() {
   grep -q "^size_table: FAIL .*cannot parse netlist" "$report"
 }
 
-# FUNCTION
-step tile_function signoff run signoff/puffin_tile.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$OUT/tile_function"
-step top_function signoff run signoff/puffin_dts.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$OUT/top_function"
+top_function_lane() {
+  step top_function signoff run signoff/puffin_dts.toml --only lock,design,bench,coverage,mutants -j "$FUNCTION_THREADS" --out "$OUT/top_function"
+}
 
-# SIZE TABLE
-step size_table_bad_case size_table_bad_case
+main_lane() {
+  # TILE FUNCTION
+  step tile_function signoff run signoff/puffin_tile.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$OUT/tile_function"
 
-# TILE THROUGH PLACEMENT
-step tile_place make def LEVEL=puffin_tile NUM_CORES="$THREADS"
-step tile_floorplan_targets make check-floorplan LEVEL=puffin_tile
-step tile_equivalence make equiv LEVEL=puffin_tile
-step reset_x make reset-x
-step tile_early signoff run signoff/puffin_tile.toml --early build/puffin_tile/puffin_tile_placed.def --out "$OUT/tile_early"
+  step size_table_bad_case size_table_bad_case
 
-# TILE VIEWS FROM ITS PLACEMENT
-# CI does not route the tile. The top reads views written from the placed
-# tile instead, with estimated wires and ideal clocks.
-TILE_VIEWS=build/puffin_tile/views_placed
-step tile_views make views LEVEL=puffin_tile VIEW_STAGE=place VIEWS_DIR="$PWD/$TILE_VIEWS" NUM_CORES="$THREADS"
+  # TILE THROUGH PLACEMENT
+  step tile_place make def LEVEL=puffin_tile NUM_CORES="$THREADS"
+  step tile_floorplan_targets make check-floorplan LEVEL=puffin_tile
+  step tile_equivalence make equiv LEVEL=puffin_tile
+  step reset_x make reset-x
+  step tile_early signoff run signoff/puffin_tile.toml --early build/puffin_tile/puffin_tile_placed.def --out "$OUT/tile_early"
 
-# TOP THROUGH PLACEMENT
-step top_synth make synth LEVEL=puffin_dts TILE_VIEWS="$PWD/$TILE_VIEWS" NUM_CORES="$THREADS"
-step top_early signoff run signoff/puffin_dts.toml --early build/puffin_dts/synth/puffin_dts.v -D tile_views="$TILE_VIEWS" --out "$OUT/top_early"
-step top_place make def LEVEL=puffin_dts TILE_VIEWS="$PWD/$TILE_VIEWS" NUM_CORES="$THREADS"
-step top_floorplan_targets make check-floorplan LEVEL=puffin_dts TILE_VIEWS="$PWD/$TILE_VIEWS"
-step floorplan_bad_case floorplan_bad_case LEVEL=puffin_dts TILE_VIEWS="$PWD/$TILE_VIEWS"
-step clock_report_bad_case clock_report_bad_case LEVEL=puffin_dts TILE_VIEWS="$PWD/$TILE_VIEWS"
+  # TILE VIEWS FROM ITS PLACEMENT
+  # CI does not route the tile. The top reads views written from the placed
+  # tile instead, with estimated wires and ideal clocks.
+  TILE_VIEWS=build/puffin_tile/views_placed
+  step tile_views make views LEVEL=puffin_tile VIEW_STAGE=place VIEWS_DIR="$PWD/$TILE_VIEWS" NUM_CORES="$THREADS"
 
+  # TOP THROUGH PLACEMENT
+  step top_synth make synth LEVEL=puffin_dts TILE_VIEWS="$PWD/$TILE_VIEWS" NUM_CORES="$THREADS"
+  step top_early signoff run signoff/puffin_dts.toml --early build/puffin_dts/synth/puffin_dts.v -D tile_views="$TILE_VIEWS" --out "$OUT/top_early"
+  step top_place make def LEVEL=puffin_dts TILE_VIEWS="$PWD/$TILE_VIEWS" NUM_CORES="$THREADS"
+  step top_floorplan_targets make check-floorplan LEVEL=puffin_dts TILE_VIEWS="$PWD/$TILE_VIEWS"
+  step floorplan_bad_case floorplan_bad_case LEVEL=puffin_dts TILE_VIEWS="$PWD/$TILE_VIEWS"
+  step clock_report_bad_case clock_report_bad_case LEVEL=puffin_dts TILE_VIEWS="$PWD/$TILE_VIEWS"
+}
+
+# LANES
+start=$SECONDS
+top_function_lane > "$OUT/lane_function.txt" 2>&1 &
+function_pid=$!
+main_lane > "$OUT/lane_main.txt" 2>&1
+wait $function_pid
+cat "$OUT/lane_main.txt" "$OUT/lane_function.txt"
+
+# SUMMARY
+# Every step writes its status, so a step that never ran counts as failed.
+expected="tile_function size_table_bad_case top_function tile_place tile_floorplan_targets tile_equivalence reset_x tile_early
+  tile_views top_synth top_early top_place top_floorplan_targets floorplan_bad_case clock_report_bad_case"
+passed=0
+failed=0
+failures=""
+for name in $expected; do
+  if [ "$(cat "$OUT/$name.status" 2>/dev/null)" = PASS ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+  fi
+done
+echo "CI took $((SECONDS - start)) s"
 if [ -n "$failures" ]; then
   echo "failed:$failures"
 fi
