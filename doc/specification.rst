@@ -1978,6 +1978,25 @@ global placement. No chain mixes ``clk`` and ``pclk`` registers, and no chain en
 synchronizer's first stage. In ``shift`` mode both clocks run at 40 ns and the reset synchronizers
 are bypassed.
 
+Register copies
+===============
+
+High-fanout registers are to be copied from placed timing. ``make fanout-report`` lists each
+level's registers by their loads at the leaves of their buffer trees, with the placed slack at Q,
+and the clone step (``flow/common/clone_registers.tcl``) copies the registers of the level's list
+after the first global placement: it splits the loads in two groups by place, gives the copy its
+own copy of the buffer tree on the way to its group, and leaves the stitching of the chains to run
+after it. The lists hold the registers whose copy raised the routed slack at Q against a build
+without copies: in the tile the dz bit 0 of the stage-0 vertex register, the y reciprocal's
+correction products 3, 11 and 13 and the y shift-back amount (run record
+``tile_06_register_clones``), and in the top the loop phase, which selects the broadcast vertex
+and is the tag, and four registers of the pair unit's chi-square datapath (run record
+``top_13_register_clones``).
+
+The step is off in the shipped flow. The equivalence checker proves both placed levels without
+copies equal to the RTL, but found no relation between a copy and its original in any job it
+accepts, so a netlist with copies has no complete proof. The requirement is open.
+
 Verification and sign-off
 =========================
 

@@ -169,15 +169,6 @@ corner (hold), in func mode unless the row says otherwise.
      - 306 tracks over the adjusted capacity
      - 0 router violations
      - 1,213,182 (own cells)
-   * - ``top_10_handoff_views``
-     - top
-     - finished, hand-off views and view check
-     - +0.375 (flow's report)
-     - 0
-     - +0.024 (flow's report)
-     - 959 tracks over the adjusted capacity, none short of tracks
-     - 0 router violations
-     - 1,191,970 (flow's count)
    * - ``top_09_clock_tree``
      - top
      - global route, clock tree without buffer distance and with a skew bound (flow mode)
@@ -196,6 +187,15 @@ corner (hold), in func mode unless the row says otherwise.
      - as above
      - 0 router violations
      - 1,191,950 (own cells, flow's report)
+   * - ``top_10_handoff_views``
+     - top
+     - finished, hand-off views and view check
+     - +0.375 (flow's report)
+     - 0
+     - +0.024 (flow's report)
+     - 959 tracks over the adjusted capacity, none short of tracks
+     - 0 router violations
+     - 1,191,970 (flow's count)
    * - ``top_12_unit_size``
      - both
      - synthesis, benches
@@ -205,3 +205,30 @@ corner (hold), in func mode unless the row says otherwise.
      - n/a
      - n/a
      - 890,422 (own cells, synthesized)
+   * - ``tile_06_register_clones``
+     - tile
+     - detailed route, three lists of register copies against none
+     - +0.583 without, +0.728 with five copies (flow's extraction)
+     - 0
+     - n/a
+     - 0
+     - 0 router violations
+     - n/a
+   * - ``top_11_route_overflow``
+     - top
+     - global route, eight floorplan and clock changes; last one routed
+     - +0.570 (flow's extraction, with copies)
+     - 0
+     - n/a
+     - 306 before, 14 after (tracks over the adjusted capacity, none short of tracks)
+     - 0 router violations
+     - n/a
+   * - ``top_13_register_clones``
+     - top
+     - detailed route, with and without copies
+     - +0.649 without, +0.570 and +0.366 with (flow's extraction)
+     - 0
+     - n/a
+     - 12 without, 14 and 11 with
+     - 0 router violations
+     - n/a

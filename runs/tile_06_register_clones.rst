@@ -174,7 +174,7 @@ otherwise.
    * - five copies of the shipped list, settled after two ticks
      - no relation, 173 s
    * - copies of the two stage-16 control registers, which have a reset, from a reset
-     - budget spent at 900 s
+     - budget spent at 841 s
    * - the same job on the tile without copies, from a reset
      - equivalent, 8 s
 

@@ -140,6 +140,17 @@ Per hot spot, final route:
      - 306 tracks, 265 edges
      - 14 tracks, 13 edges; tightest square (2,102, 1,282) um at 90%
 
+Antennas in the merged layout
+-----------------------------
+
+The sign-off command reads the tiles through their abstract, and the kit's antenna deck counts a
+diode that only a higher metal joins. We therefore ran a stricter copy of the kit's antenna deck
+on the merged GDS of the last run (tiles and SRAMs included): in each layer's ratio a diode counts
+only where the layers up to that one already join it to the gate, and the deck's net-wide diode
+flag is dropped. The copy was made at run time from the kit's deck and is not kept in the
+project. On 8 threads it took 54 minutes and reported no marker in any of its 31 rules, so the
+nets across the tile edge are covered without the tile pin diodes.
+
 Result
 ------
 
