@@ -139,7 +139,8 @@ figures without copies. The slacks of a register move by up to 0.2 ns from build
 so one pair of builds decides little for registers that are not on the worst path.
 
 The clone step is nevertheless off in the shipped top, as in the tile (``tile_06_register_clones``):
-the equivalence checker proved the placed top without copies equal to the RTL in 42 s and found no
-relation between copies and originals in any job it accepted, so a netlist with copies has no
+the equivalence checker proved the placed top without copies (``N``) equal to the RTL in 42 s, with
+the project's job, and on the placed top with the eight copies (``O``) the same job ended after
+1,005 s with no relation between the registers found (exit 2), so a netlist with copies has no
 complete proof. The shipped top has no copies, and the list in ``flow/puffin_dts/clones.txt`` stands
 for when a proof is found.
