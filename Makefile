@@ -230,7 +230,7 @@ clean:
 # a clean environment, because the level settings above are exported.
 signoff:
 	env -i PATH="$$PATH" HOME="$$HOME" PDK_ROOT="$$PDK_ROOT" PYTHON_EXE="$$PYTHON_EXE" \
-	FLOW_HOME=$(FLOW_HOME) scripts/signoff_all.sh
+	FLOW_HOME=$(FLOW_HOME) $(if $(LEVELS),LEVELS="$(LEVELS)") scripts/signoff_all.sh
 
 reset-x:
 	$(RESET_X_CMD) puffin_tile

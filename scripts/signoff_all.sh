@@ -27,15 +27,22 @@ step() {
   tail -n 4 "$log"
 }
 
+# A run that stopped after a level can go on from the next with
+# LEVELS=puffin_dts, once the earlier level's results are in build/.
+LEVELS=${LEVELS:-puffin_tile puffin_dts}
+
 # TILE
+if [[ " $LEVELS " == *" puffin_tile "* ]]; then
 step tile_layout make finish def views LEVEL=puffin_tile NUM_CORES="$FLOW_THREADS"
 step tile_signoff signoff run signoff/puffin_tile.toml -j "$THREADS" --record
 step tile_floorplan_targets make check-floorplan LEVEL=puffin_tile
 step tile_scan_shift make scan-shift LEVEL=puffin_tile
 step tile_stage_table make stage-table LEVEL=puffin_tile
 step tile_equivalence make equiv LEVEL=puffin_tile
+fi
 
 # TOP
+if [[ " $LEVELS " == *" puffin_dts "* ]]; then
 step top_layout make finish def LEVEL=puffin_dts NUM_CORES="$FLOW_THREADS"
 step top_feed_points make feed-points LEVEL=puffin_dts
 step top_signoff signoff run signoff/puffin_dts.toml -j "$THREADS" --record
@@ -49,6 +56,7 @@ step top_clock_report make clock-report LEVEL=puffin_dts
 step handoff make handoff LEVEL=puffin_dts NUM_CORES="$FLOW_THREADS"
 step check_views make check-views LEVEL=puffin_dts
 step check_views_cases make check-views-cases LEVEL=puffin_dts
+fi
 
 # BOTH LEVELS
 step reset_x make reset-x
