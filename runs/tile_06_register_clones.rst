@@ -183,6 +183,14 @@ and its original may differ from power-up until the first enabled edge. No power
 gives that state, and the checker finds no relation that covers it. Sign-off's ``equiv`` and
 ``rtl`` checks were not run on a tile with copies.
 
+A proof in two parts was also tried: the netlist with copies against the same netlist with each
+copy removed and its loads handed back to the original, and that netlist against the RTL. Both
+jobs pass, in 25 s together, with copies of the dz bits, and a copy whose D pin was moved to
+another bit fails the first. The first job, however, shows only that the netlist without copies can
+act as the one with copies; power-ups in which a copy differs from its original are left to a
+written argument (the stale value travels beside cleared ``loaded_stage`` bits and never reaches
+the minimum). That leaves the case unproven, so it was not adopted.
+
 Conclusion
 ----------
 

@@ -85,11 +85,9 @@ Fixes kept
   places them.
 - The clock tree of ``top_09_clock_tree``, and a hold margin into the SRAMs of 50 ps more than
   elsewhere, in flow mode only.
-- No diodes at the tile pins. The tile's abstract carries each pin's gate and diffusion areas and
-  the cumulative ratio inside the tile, so the router's antenna check sees the nets across the tile
-  edge. In the last run it found 70 violations at global route, inserted 4 diodes, and
-  reported none after detailed routing. The stricter antenna deck (below) checked the merged
-  layout.
+- No diodes at the tile pins, since the router's antenna check reported none left without them:
+  in the last run it found 70 violations at global route, inserted 4 diodes, and reported none
+  after detailed routing. This was reverted in part by ``top_14_antenna_and_port_buffers``.
 
 Per layer
 ---------
@@ -148,12 +146,19 @@ diode that only a higher metal joins. We therefore ran a stricter copy of the ki
 on the merged GDS of the last run (tiles and SRAMs included): in each layer's ratio a diode counts
 only where the layers up to that one already join it to the gate, and the deck's net-wide diode
 flag is dropped. The copy was made at run time from the kit's deck and is not kept in the
-project. On 8 threads it took 54 minutes and reported no marker in any of its 31 rules, so the
-nets across the tile edge are covered without the tile pin diodes.
+project. On 8 threads it took 54 minutes and reported no marker in any of its 31 rules on that
+layout. The next build's sign-off run found two tile inputs over the limit, on nets that were
+shorter in this one (``top_14_antenna_and_port_buffers``).
 
 Result
 ------
 
-The overflow fell from 306 to 14 tracks. The target of no overflow is not met: 13 gcell edges stay
-1 or 2 tracks over the adjusted capacity, all with free physical tracks, and the router ends its
-rounds there on that ground. Detailed routing of this layout ended with no violation.
+The overflow fell from 306 to 14 tracks in the last run. Taking all tile pin diodes off proved
+wrong, however: sign-off found two tile inputs over the antenna limit in the next build, and
+``top_14_antenna_and_port_buffers`` put diodes back at the 475 inputs whose top wire can take them
+past it. The shipped top therefore ends global routing 102 tracks over the adjusted capacity on
+78 gcell edges, none short of physical tracks, and detailed routing with no violation. The target
+of no overflow is not met. What is left sits beside the diode columns at the tiles' west edges and
+in the gap east of the tiles. The next step is to place the copies and diodes of each tile input
+closer to its pin, so that fewer nets need a diode, and to spread the tile's input pins over more
+of its edge.
