@@ -101,34 +101,40 @@ follows the fixed plan. Each row has a test or run in the project.
        14.5 um\ :sup:`2` each for the scan swap take a 62% outline to 69% before any buffer.
      - serious
      - 62% is measured on the placed tile with scan flops, clock gates and placement repair in.
-     - floorplan target check script in CI, die outline set at RTL freeze
+     - floorplan target check script in CI and in ``make signoff``, die outline set at RTL freeze,
+       run record ``signoff_01_clean_checkout``
    * - 10
      - The cut macros do not fit as drawn. Three upright 64x64 macros stacked need 2,353 um of a
        1,900 um die, and side by side the middle one's pins face its neighbour's back.
      - serious
      - Two stand upright against the east edge facing west, with the candidate pins between
        them. The third stands west of the cut and pair logic, facing east.
-     - floorplan target check script in CI (macro orientation and pin sides), first top placement
+     - floorplan target check script in CI (macro orientation and pin sides), first top placement,
+       the channels and gap of run record ``top_11_route_overflow``
    * - 11
      - Rotated macros get no supply connection. Their Metal4 supply pins then run east to west,
        parallel to the horizontal Metal5 straps, and no strap crosses them.
      - serious
      - The rotated macros are reached from TopMetal1 straps by stacked vias.
-     - CI's check for unconnected supplies, sign-off grid and ir checks
+     - CI's check for unconnected supplies, sign-off grid and ir checks of the top's whole run
+       (run record ``signoff_01_clean_checkout``)
    * - 12
      - ``NUM_TILES`` is chosen from synthesized rather than placed cells. Clock buffers, SRAM hold
        pads and repair add about 10% at placement, which can turn the choice from four tiles to
        five and add a 0.55 mm\ :sup:`2` tile.
      - serious
      - The placed-to-synthesized ratio is measured at each level before ``NUM_TILES`` is chosen.
-     - the first placement's cell-count table
+     - the first placement's cell-count table, ``make size-table`` and the planned size by unit
+       (run record ``top_12_unit_size``)
    * - 13
      - Stage and SRAM figures are wrong. The scan flop takes 0.7 ns, not 0.45 ns, leaving 6.9 ns a
        stage. SRAM hold is 1.0 to 1.4 ns at the slow corner and up to 0.65 ns at the fast one, and
        ``A_MEN`` and ``A_WEN`` have positive setup.
      - minor
      - Figures corrected. Address and data are padded, and the enables are kept short.
-     - placed timing at both corners
+     - sign-off slack at the slow and fast corners in both modes, both levels' whole runs (run
+       record ``signoff_01_clean_checkout``), with the hold margin into the SRAMs of run record
+       ``top_11_route_overflow``
    * - 14
      - Eight-bit event numbers wrap within the vertex lead. One chip's accept numbers step by 12,
        so an 8-bit older or newer compare is right only up to 10 events apart. After a core reset

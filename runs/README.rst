@@ -232,3 +232,21 @@ corner (hold), in func mode unless the row says otherwise.
      - 12 without, 14 and 11 with
      - 0 router violations
      - n/a
+   * - ``top_14_antenna_and_port_buffers``
+     - top
+     - detailed route, sign-off antenna and electrical
+     - +0.58 (flow's report)
+     - 0
+     - n/a
+     - 102 tracks over the adjusted capacity, none short of tracks
+     - 0 router violations
+     - n/a
+   * - ``signoff_01_clean_checkout``
+     - both
+     - make signoff from a clean checkout; tile SIGNOFF PASS
+     - tile +0.509
+     - 0
+     - tile +0.041
+     - top 102 tracks over the adjusted capacity
+     - 0 router violations, DRC clean at the tile
+     - tile 340,062

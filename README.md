@@ -8,53 +8,65 @@ displaced pair to a common point and sends out the eight best pairs. It is built
 four times, and a top (`puffin_dts`) with the feeders, the cut, the pair unit, the sorter, the APB
 registers and seven SRAMs.
 
-![Finished top: track SRAMs along the north edge, the tile column, the cut SRAMs in the east](doc/images/puffin_dts.png)
+![Finished top: track SRAMs along the north edge, the tile column, the vertex and 512x16 SRAMs in the south-west, the cut SRAMs in the east](doc/images/puffin_dts.png)
 
-The picture is the finished top of run record `top_06_capacitance_margin`, drawn by
+The picture is the finished top of the clean sign-off run below, drawn by
 `make readme-image LEVEL=puffin_dts`.
 
 ## Status
 
-**Not signed off.** The tile passed its whole sign-off run (SIGNOFF PASS, record
-`tile_05_signoff`). The top is finished to GDS, and its first whole sign-off run (record
-`top_08_signoff`) passed 30 checks, DRC and LVS included. Its one failure is the run record check,
-because the run was made without `--record`; it is listed in `signoff/pending` and needs the next
-whole run. The size target is missed (see below). The figures come from the layouts built from
-commit `c6bfc65`, with the runs named in each row; [runs/](runs/README.rst) has the records and
-`signoff/pending` every open item. Since then three groups of registers without function have left
-the top's RTL (record `top_12_unit_size`). Both benches pass on it, but neither level has been
-built or signed off again, and the tile needs a whole run on it before the top's next one.
+**Not signed off.** `make signoff` from a clean checkout of commit `1da1336` rebuilt both levels:
+the tile passed its whole sign-off run (SIGNOFF PASS, recorded in `runs/signoff.csv`), and the
+top's whole run failed two checks, antenna at two tile inputs and a missing buffer behind
+`scan_in[12]` (record `top_14_antenna_and_port_buffers`). Both were fixed at commit `f80fdb4`,
+where the fixed top passes the two checks alone, and the top's part of `make signoff` was started
+again from the same checkout (`make signoff LEVELS=puffin_dts`). Its whole run is in progress; the
+top's figures below come from that layout's flow reports or from the earlier records named in
+each row. Open items are listed in `signoff/pending` and below.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup at slow corner with 5% OCV | 8.316 ns, slack >= 0 | tile +0.509 ns, top +0.642 ns, flat +0.632 ns | `tile_05`, `top_08`, `top_07` |
-| hold at fast corner | slack >= 0 | tile +0.041 ns, top +0.044 ns, flat +0.045 ns | `tile_05`, `top_08`, `top_07` |
-| APB clock | 20 ns, asynchronous | met in the top's sign-off timing, crossings listed and checked | `top_08` |
-| scan shift | 25 MHz (40 ns) | met in the sign-off shift mode at both levels | `tile_05`, `top_08` |
+| core clock, setup at slow corner with 5% OCV | 8.316 ns, slack >= 0 | tile +0.509 ns (clean run); top +0.723 ns placed, +0.58 ns routed in the flow's report | `signoff_01`, `top_14` |
+| hold at fast corner | slack >= 0 | tile +0.041 ns (clean run); top pending | `signoff_01` |
+| APB clock | 20 ns, asynchronous | crossings listed and checked in the top's runs | `top_08` |
+| scan shift | 25 MHz (40 ns) | met in the tile's sign-off shift mode; top pending | `signoff_01` |
 | tile latency | fixed, at most 18 cycles | 16, cycle-exact against the model | tile bench `+test=latency` |
 | throughput | at most 1,442 cycles an event | 1,020 cycles an event | top bench `+test=workload` |
-| placed cells | about 88,000 | 143,192 at NUM_TILES = 4 (tile 22,141, top's own 54,628): **missed** | `tile_02`, `top_02` |
-| tile utilization | 62% placed, before the tree | 61.85% (63.6% routed) | `tile_02`, `tile_05` |
+| placed cells | about 88,000 (first estimate); corrected plan 142,648 | 142,996 at NUM_TILES = 4 (tile 22,141, top's own 54,432) | `top_12`, `top_14` |
+| tile utilization | 62% placed, before the tree | 61.85% (63.6% routed) | `tile_02`, `signoff_01` |
 | outline | near 1.2:1 | 2,470 x 2,060 um, 5.09 mm2, 1.199:1 | `top_02` |
 | channels between tiles | at most 40 um | 22.68 um | `top_02` |
-| static IR drop | 1% in the tile, 2% in the top | tile 0.14%, top 0.12% at the chip grid's feed points | `tile_05`, `top_08` |
-| routing layers | tile Metal1 to Metal5, top to TopMetal1 | tile Metal2 to Metal5; top to TopMetal1, TopMetal2 unused | `tile_05`, `top_08` |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | tile 100%, 100%, 29 of 30, 20 of 20; top 100%, 100%, 29 of 30, 17 of 20 | `function_01` |
+| static IR drop | 1% in the tile, 2% in the top | tile 0.14%; top at the chip grid's feed points 0.78% VDD, 1.50% VSS | `signoff_01` |
+| routing layers | tile Metal1 to Metal5, top to TopMetal1 | tile Metal2 to Metal5; top to TopMetal1, TopMetal2 unused | `signoff_01` |
+| global-route overflow at the top | none | 102 tracks over the adjusted capacity on 78 edges (306 before), none short of tracks | `top_11`, `top_14` |
+| top clock tree | | 1,969 buffers, 2.15 ns latency (3,166 and 3.50 ns before) | `top_09` |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | tile 100%, 100%, 29 of 30, 20 of 20; top 100%, 100%, 29 of 30, 17 of 20 | `signoff_01`, CI |
+| CI | about 20 minutes | 14.4 minutes, 15 steps passed (trial of commit `85b31c1`) | README |
 
 Closed: the specification, interface and review documents; the reference model; the RTL of both
-levels (frozen at commit `5fa726d`, see the specification's section RTL freeze); both benches with
-coverage and mutants in CI; NUM_TILES chosen from placed counts; the tile signed off; the top
-routed with every sign-off check but the run record passing (timing, electrical, routing,
-antenna, grid, IR drop, DRC, LVS, equivalence, gate simulation, crossings, levels); flat timing, scan shift, the four-state reset simulation, the
-floorplan targets, the tile stage table and the hand-off's view check as the project's own checks.
+levels (frozen at `5fa726d`, with three groups of registers without function removed since, record
+`top_12_unit_size`); both benches, with a long-stall run (`+test=stalls`), coverage and mutants in
+CI; the size by unit and the corrected planned size (specification, section Size and NUM_TILES);
+the tile signed off from a clean checkout; the top's floorplan reworked for routing room (record
+`top_11_route_overflow`); the top's clock tree read by branch and rebuilt (record
+`top_09_clock_tree`); the hand-off views with their own check (record `top_10_handoff_views`);
+CI in two lanes at 14.4 minutes; flat timing, scan shift, the four-state reset simulation, the
+floorplan targets, the tile stage table, the clock report, the size table and the view check as
+the project's own checks.
 
-Open: the top's record check (one whole run with `--record`);
-the size target (the top's own logic is 3.4 times its estimate, see the specification's section
-Size and NUM_TILES); global-route overflow at the top (306 tracks over the adjusted capacity,
-detailed routing clean, record `top_06`); a sign-off run of the top on the tile's views written
-with each corner's parasitics (record `top_09`).
+Open:
+- The top's whole sign-off run on the fixed layout (in progress), and with it one `make signoff`
+  that passes both levels in a single run from a clean checkout.
+- Global-route overflow at the top: 102 tracks over the adjusted capacity, none short of tracks,
+  detailed routing clean (record `top_11_route_overflow`).
+- Register copies: the clone step and each level's list exist, but no equivalence job proves a
+  netlist with copies, so the step is off (records `tile_06_register_clones`,
+  `top_13_register_clones`).
+- The size against the first estimate of about 88,000: the corrected plan of 142,648 stands.
+- Release 1.0 waits for the above.
 
 ## Using it
+
 
 The project needs the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with
 OpenROAD, Verilator, Python 3 and the IHP SG13G2 PDK under `$PDK_ROOT`. The synthesis, layout,
@@ -65,12 +77,14 @@ simulation and equivalence tools, their versions and the step each runs are list
   by stage in `build/LEVEL/`. The top reads the tile's views from `make views LEVEL=puffin_tile`.
 - `make size-table LEVEL=puffin_tile|puffin_dts` counts the synthesized level by unit, with the
   planned placed cells and a review of constant, unread and equal registers.
-- `.ci/run` is the test command. It installs what is missing and runs `scripts/ci.sh`: both
-  levels' function checks with coverage and mutants, the tile through placement with its floorplan
-  targets, equivalence and early constraint checks, the four-state reset simulations, and the top
-  through placement with its floorplan targets and a bad settings case that must fail, and the
-  clock report on the placed top, which must stop because it has no tree yet. It took
-  26 minutes on a busy 15-core machine.
+- `.ci/run` is the test command. It installs what is missing and runs `scripts/ci.sh` in two lanes
+  side by side: the top's function checks with coverage and mutants at 8 threads, and at 4 threads
+  the tile's function checks, the tile through placement with its floorplan targets, equivalence
+  and early constraint checks, the four-state reset simulations, the top through placement with
+  its floorplan targets, and three bad inputs that must fail (floorplan settings, the size table,
+  the clock report before a tree). A trial from a clean clone with an empty HOME, commit
+  `85b31c1`, passed its 15 steps in 861 s (14.4 minutes) while a sign-off run's DRC used four
+  cores beside it.
 - `make handoff LEVEL=puffin_dts` collects what chip integration receives in `build/handoff/`, with
   a manifest, once both levels are built with `make finish views`. `make check-views LEVEL=puffin_dts`
   checks the abstract and the timing views against the layout, and `make check-views-cases` runs
@@ -79,8 +93,12 @@ simulation and equivalence tools, their versions and the step each runs are list
   clock gate's registers, the ungated registers, the SRAMs and the tiles): buffers, levels and
   latency at the slow corner, with the path to the latest register. `CLOCK_REPORT_ODB`, `_SDC` and
   `_SPEF` point it at another stage; without a SPEF it estimates the wires.
-- `make signoff` rebuilds both levels to GDS, runs the sign-off command on each, tile first, and
-  the project's own checks (`scripts/signoff_all.sh`).
+- `make signoff` rebuilds both levels to GDS, runs the sign-off command on each with `--record`,
+  tile first, the project's own checks, the hand-off and its view check
+  (`scripts/signoff_all.sh`). `LEVELS=puffin_dts` goes on from the top when the tile's results are
+  in `build/`.
+- `make fanout-report` and `make clone-table` list high-fanout registers with their slack, placed
+  and routed; `CLONE_REGISTERS=1` turns the register copies on.
 
 ## Documents
 
