@@ -32,7 +32,7 @@ each row. Open items are listed in `signoff/pending` and below.
 | scan shift | 25 MHz (40 ns) | met in the tile's sign-off shift mode; top pending | `signoff_01` |
 | tile latency | fixed, at most 18 cycles | 16, cycle-exact against the model | tile bench `+test=latency` |
 | throughput | at most 1,442 cycles an event | 1,020 cycles an event | top bench `+test=workload` |
-| placed cells | about 88,000 (first estimate); corrected plan 142,648 | 142,996 at NUM_TILES = 4 (tile 22,141, top's own 54,432) | `top_12`, `top_14` |
+| placed cells | about 88,000 (first estimate); corrected plan 142,648 | 142,985 at NUM_TILES = 4 (tile 22,141, top's own 54,421, without the 11 macros) | `top_12`, `top_14` |
 | tile utilization | 62% placed, before the tree | 61.85% (63.6% routed) | `tile_02`, `signoff_01` |
 | outline | near 1.2:1 | 2,470 x 2,060 um, 5.09 mm2, 1.199:1 | `top_02` |
 | channels between tiles | at most 40 um | 22.68 um | `top_02` |
