@@ -243,10 +243,11 @@ corner (hold), in func mode unless the row says otherwise.
      - n/a
    * - ``signoff_01_clean_checkout``
      - both
-     - make signoff from a clean checkout; tile SIGNOFF PASS
-     - tile +0.509
+     - make signoff from a clean checkout: tile SIGNOFF PASS; top 30 checks passed, record failed
+       on a stale pending row
+     - tile +0.509, top +0.666, flat +0.632
      - 0
-     - tile +0.041
-     - top 102 tracks over the adjusted capacity
-     - 0 router violations, DRC clean at the tile
-     - tile 340,062
+     - tile +0.041, top +0.051, flat +0.058
+     - top 102 tracks over the adjusted capacity, none short of tracks
+     - 0 router violations, DRC clean at both levels
+     - tile 340,062, top 1,166,619 (own cells)

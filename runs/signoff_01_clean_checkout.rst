@@ -59,3 +59,92 @@ moved to ``f80fdb4`` and the top's part run again with ``make signoff LEVELS=puf
 came out the same, byte for byte, as the build on which the two checks had passed alone. Global
 route ended 102 tracks over the adjusted capacity on 78 edges, none short of tracks, and detailed
 routing with no violation. Static drop at the feed points: 0.78% on VDD and 1.50% on VSS.
+
+The top's part took 2 h 18 min. Its whole sign-off run took 7,658 s, DRC (7,607 s) most of it:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 3418 s
+   PASS  electrical   19 of 19 items passed, 3658 s
+   PASS  slack        45 of 45 items passed, 3662 s
+   PASS  ir           2 of 2 items passed, 7122 s
+   PASS  drc          3 of 3 items passed, 7607 s
+   PASS  mutants      2 of 2 items passed, 7644 s
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row puffin_dts:record: remove the row
+   figures: ... setup_slack_ns=0.66585 hold_slack_ns=0.051102 ... power_mw=165.41 ...
+   SIGNOFF FAIL puffin_dts (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
+
+Every check of the design passed. The one failure is the record check. The run wrote the top's
+15 figures to ``runs/signoff.csv``, but ``signoff/pending`` still held the row that the missing
+figures had needed, and a pending row under which nothing fails is itself a failure. The row has
+since been removed. The top is therefore not signed off by this run: the next whole run, with
+nothing else changed, gives the verdict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - top
+     - tile (first run)
+   * - setup slack, slow corner, func (ns)
+     - +0.666
+     - +0.509
+   * - hold slack, fast corner (ns)
+     - +0.051
+     - +0.041
+   * - clock latency, skew, port skew (ns)
+     - 2.44, 0.28, 0.11
+     - 1.40, 0.06, 0.03
+   * - static IR drop at the power sources
+     - 0.12%
+     - 0.14%
+   * - power, workload (mW)
+     - 165.4 (tiles from their own runs)
+     - 28.0
+   * - router violations, DRC markers
+     - 0, 0
+     - 0, 0
+   * - lines and branches covered, mutants killed
+     - 100%, 100%, 29 of 30, 17 of 20
+     - 100%, 100%, 29 of 30, 20 of 20
+
+The project's own steps of the top all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - time (s)
+   * - floorplan targets
+     - pass, 9 targets (1.199:1, 55.97% of the rows, channels 22.68 um, 13 chains)
+     - 7
+   * - scan shift, 13 chains
+     - pass (longest 2,694 flops)
+     - 13
+   * - flat timing, both corners
+     - pass: setup +0.632 ns, hold +0.058 ns, with the routed tiles in place of their views
+     - 13
+   * - placed netlist against the RTL
+     - equivalent
+     - 51
+   * - clock report
+     - 1,876 buffers, at most 15 levels, 2.389 to 2.691 ns at the registers
+     - 3
+   * - hand-off with manifest
+     - 16 files
+     - 50
+   * - view check, and its 13 bad inputs
+     - pass, each bad input failing its part
+     - 41, 61
+   * - four-state reset simulations, both levels
+     - pass
+     - 3
+
+``make feed-points`` rewrote the chip grid's feed points in ``signoff/puffin_dts.toml`` for the new
+strap pattern before the top's run, so the clone's tree differed from ``f80fdb4`` in that file and
+in ``runs/signoff.csv``, as the hand-off manifest says. Both files were committed after the run.
+
+Not run in this checkout: the tile's part again at ``f80fdb4``, whose inputs did not change, and a
+single ``make signoff`` that passes both levels in one run.

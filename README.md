@@ -15,33 +15,35 @@ The picture is the finished top of the clean sign-off run below, drawn by
 
 ## Status
 
-**Not signed off.** `make signoff` from a clean checkout of commit `1da1336` rebuilt both levels:
-the tile passed its whole sign-off run (SIGNOFF PASS, recorded in `runs/signoff.csv`), and the
-top's whole run failed two checks, antenna at two tile inputs and a missing buffer behind
-`scan_in[12]` (record `top_14_antenna_and_port_buffers`). Both were fixed at commit `f80fdb4`,
-where the fixed top passes the two checks alone, and the top's part of `make signoff` was started
-again from the same checkout (`make signoff LEVELS=puffin_dts`). Its whole run is in progress; the
-top's figures below come from that layout's flow reports or from the earlier records named in
-each row. Open items are listed in `signoff/pending` and below.
+**Not signed off.** `make signoff` from a clean checkout (record `signoff_01_clean_checkout`)
+signed off the tile at commit `1da1336` (SIGNOFF PASS, figures in `runs/signoff.csv`). The top
+failed antenna at two tile inputs and lacked one port buffer there; both were fixed at `f80fdb4`
+(record `top_14_antenna_and_port_buffers`), and the top's part run again from the same checkout.
+That whole run passed all 30 checks of the design, DRC and LVS included, but ended SIGNOFF FAIL on
+the record check alone: `signoff/pending` still held the row for the missing figures, which the
+run then wrote. The row is gone and the pending list is empty; the next whole run of the top, with
+nothing else changed, gives the verdict. Every project script of that run passed. The figures
+below come from these runs of `1da1336` (tile) and `f80fdb4` (top) unless the row names another
+record.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup at slow corner with 5% OCV | 8.316 ns, slack >= 0 | tile +0.509 ns (clean run); top +0.723 ns placed, +0.58 ns routed in the flow's report | `signoff_01`, `top_14` |
-| hold at fast corner | slack >= 0 | tile +0.041 ns (clean run); top pending | `signoff_01` |
-| APB clock | 20 ns, asynchronous | crossings listed and checked in the top's runs | `top_08` |
-| scan shift | 25 MHz (40 ns) | met in the tile's sign-off shift mode; top pending | `signoff_01` |
+| core clock, setup at slow corner with 5% OCV | 8.316 ns, slack >= 0 | tile +0.509 ns, top +0.666 ns, flat +0.632 ns | `signoff_01` |
+| hold at fast corner | slack >= 0 | tile +0.041 ns, top +0.051 ns, flat +0.058 ns | `signoff_01` |
+| APB clock | 20 ns, asynchronous | met in the top's sign-off timing, crossings listed and checked | `signoff_01` |
+| scan shift | 25 MHz (40 ns) | met in the sign-off shift mode at both levels; 13 chains shift their full length | `signoff_01` |
 | tile latency | fixed, at most 18 cycles | 16, cycle-exact against the model | tile bench `+test=latency` |
 | throughput | at most 1,442 cycles an event | 1,020 cycles an event | top bench `+test=workload` |
-| placed cells | about 88,000 (first estimate); corrected plan 142,648 | 142,985 at NUM_TILES = 4 (tile 22,141, top's own 54,421, without the 11 macros) | `top_12`, `top_14` |
-| tile utilization | 62% placed, before the tree | 61.85% (63.6% routed) | `tile_02`, `signoff_01` |
-| outline | near 1.2:1 | 2,470 x 2,060 um, 5.09 mm2, 1.199:1 | `top_02` |
-| channels between tiles | at most 40 um | 22.68 um | `top_02` |
-| static IR drop | 1% in the tile, 2% in the top | tile 0.14%; top at the chip grid's feed points 0.78% VDD, 1.50% VSS | `signoff_01` |
+| placed cells | about 88,000 (first estimate); corrected plan 142,648 | 142,985 at NUM_TILES = 4 (tile 22,141, top's own 54,421, without the 11 macros) | `top_12`, `signoff_01` |
+| tile utilization | 62% placed, before the tree | 61.85% (63.6% routed) | `signoff_01` |
+| outline | near 1.2:1 | 2,470 x 2,060 um, 5.09 mm2, 1.199:1 | `signoff_01` |
+| channels between tiles | at most 40 um | 22.68 um | `signoff_01` |
+| static IR drop | 1% in the tile, 2% in the top | tile 0.14%; top 0.12% at sign-off's sources, 0.78% VDD and 1.50% VSS at the chip grid's feed points | `signoff_01` |
 | routing layers | tile Metal1 to Metal5, top to TopMetal1 | tile Metal2 to Metal5; top to TopMetal1, TopMetal2 unused | `signoff_01` |
 | global-route overflow at the top | none | 102 tracks over the adjusted capacity on 78 edges (306 before), none short of tracks | `top_11`, `top_14` |
-| top clock tree | | 1,969 buffers, 2.15 ns latency (3,166 and 3.50 ns before) | `top_09` |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | tile 100%, 100%, 29 of 30, 20 of 20; top 100%, 100%, 29 of 30, 17 of 20 | `signoff_01`, CI |
-| CI | about 20 minutes | 14.4 minutes, 15 steps passed (trial of commit `85b31c1`) | README |
+| top clock tree | | 1,876 buffers, 2.44 ns latency, 0.28 ns skew (3,166, 3.50 ns and 0.59 ns before) | `top_09`, `signoff_01` |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | tile 100%, 100%, 29 of 30, 20 of 20; top 100%, 100%, 29 of 30, 17 of 20 | `signoff_01` |
+| CI | about 20 minutes | 14.4 minutes, 15 steps passed | trial of `85b31c1` |
 
 Closed: the specification, interface and review documents; the reference model; the RTL of both
 levels (frozen at `5fa726d`, with three groups of registers without function removed since, record
@@ -49,16 +51,16 @@ levels (frozen at `5fa726d`, with three groups of registers without function rem
 CI; the size by unit and the corrected planned size (specification, section Size and NUM_TILES);
 the tile signed off from a clean checkout; the top's floorplan reworked for routing room (record
 `top_11_route_overflow`); the top's clock tree read by branch and rebuilt (record
-`top_09_clock_tree`); the hand-off views with their own check (record `top_10_handoff_views`);
-CI in two lanes at 14.4 minutes; flat timing, scan shift, the four-state reset simulation, the
-floorplan targets, the tile stage table, the clock report, the size table and the view check as
-the project's own checks.
+`top_09_clock_tree`); the hand-off views with their own check (record `top_10_handoff_views`),
+built by `make signoff`; CI in two lanes at 14.4 minutes; flat timing, scan shift, the four-state
+reset simulation, the floorplan targets, the tile stage table, the clock report, the size table
+and the view check as the project's own checks, all passing in the clean run.
 
 Open:
-- The top's whole sign-off run on the fixed layout (in progress), and with it one `make signoff`
-  that passes both levels in a single run from a clean checkout.
+- The top's verdict: one more whole run of the top, and one `make signoff` that passes both levels
+  in a single run from a clean checkout.
 - Global-route overflow at the top: 102 tracks over the adjusted capacity, none short of tracks,
-  detailed routing clean (record `top_11_route_overflow`).
+  detailed routing clean (records `top_11_route_overflow`, `top_14_antenna_and_port_buffers`).
 - Register copies: the clone step and each level's list exist, but no equivalence job proves a
   netlist with copies, so the step is off (records `tile_06_register_clones`,
   `top_13_register_clones`).
