@@ -345,6 +345,15 @@ readme-image:
 	TECH_LEF=$(KIT_DIR)/lef/sg13g2_tech.lef SC_LEF=$(KIT_DIR)/lef/sg13g2_stdcell.lef \
 	$(PICTURE_CMD) $(PROJECT_ROOT)/flow/common/picture.tcl
 
+# PIN TABLE
+# The signal pins of a routed level by edge, with layer, span and pitch, and
+# its supply straps, as tables for the integration notes, from its final DEF.
+PIN_TABLE_DEF ?= $(RESULTS)/6_final.def
+
+.PHONY: pin-table
+pin-table:
+	python3 scripts/pin_table.py --def $(PIN_TABLE_DEF)
+
 # CHIP GRID FEED POINTS
 # Writes the sign-off's power sources for a chip grid at FEED_PITCH and checks
 # the static drop of the routed top with them. The pitch is derived in the

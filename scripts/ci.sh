@@ -65,6 +65,18 @@ size_table_bad_case() {
   grep -q "^size_table: FAIL .*cannot parse netlist" "$report"
 }
 
+# The pin table must refuse a pin that lies on no die edge.
+pin_table_bad_case() {
+  local report=$OUT/pin_table_bad_case.txt
+  if make pin-table LEVEL=puffin_tile PIN_TABLE_DEF=tests/cases/pin_table_off_edge.def > "$report" 2>&1; then
+    cat "$report"
+    echo "the pin table took a pin off the die edge"
+    return 1
+  fi
+  cat "$report"
+  grep -q "^pin_table: rst_n touches 0 die edges" "$report"
+}
+
 top_function_lane() {
   step top_function signoff run signoff/puffin_dts.toml --only lock,design,bench,coverage,mutants -j "$FUNCTION_THREADS" --out "$OUT/top_function"
 }
@@ -74,6 +86,7 @@ main_lane() {
   step tile_function signoff run signoff/puffin_tile.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$OUT/tile_function"
 
   step size_table_bad_case size_table_bad_case
+  step pin_table_bad_case pin_table_bad_case
 
   # TILE THROUGH PLACEMENT
   step tile_place make def LEVEL=puffin_tile NUM_CORES="$THREADS"
@@ -107,7 +120,7 @@ cat "$OUT/lane_main.txt" "$OUT/lane_function.txt"
 
 # SUMMARY
 # Every step writes its status, so a step that never ran counts as failed.
-expected="tile_function size_table_bad_case top_function tile_place tile_floorplan_targets tile_equivalence reset_x tile_early
+expected="tile_function size_table_bad_case pin_table_bad_case top_function tile_place tile_floorplan_targets tile_equivalence reset_x tile_early
   tile_views top_synth top_early top_place top_floorplan_targets floorplan_bad_case clock_report_bad_case"
 passed=0
 failed=0
