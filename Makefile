@@ -367,3 +367,47 @@ feed-points:
 	ODB_FILE=$(RESULTS)/6_final.odb FINAL_SDC_FILE=$(RESULTS)/6_final.sdc SPEF_FILE=$(RESULTS)/6_final.spef \
 	TILE_REPORT=$(PROJECT_ROOT)/build/puffin_tile/logs/$(PLATFORM)/puffin_tile/base/6_report.json \
 	$(LAYOUT_CMD) $(PROJECT_ROOT)/scripts/feed_points.tcl
+
+# POWER REPORT
+# Total power of the routed top at the slow, typical and fast corners, on the
+# activity of the top bench's workload run that the top's sign-off writes,
+# with each corner in a session of its own. The tile's views hold no power and
+# its cells are not in that run, so each tile is counted as the tile's routed
+# netlist, in a second session at the same corner, on the simulated activity
+# of the tile's own sign-off run. The parasitics are scaled to each corner as
+# for the views. The report fails without both activity files, or on one that
+# names a pin the layout does not have (tests/cases/power_activity_stale.tcl).
+POWER_DIR ?= $(BUILD)/power
+POWER_LAYOUT ?= $(RESULTS)
+POWER_TILE_LAYOUT ?= $(TILE_RESULTS)
+POWER_ACTIVITY ?= $(TOP_SIGNOFF_DIR)/activity/activity.tcl
+POWER_TILE_ACTIVITY ?= $(TILE_SIGNOFF_DIR)/activity/activity.tcl
+POWER_CORNERS = slow typical fast
+POWER_SDC_top = $(SDC_FILE)
+POWER_SDC_tile = $(PROJECT_ROOT)/constraints/puffin_tile.sdc
+POWER_LIBS_top = $(VIEW_LIBS_$(1))
+POWER_LIBS_tile = $(firstword $(VIEW_LIBS_$(1)))
+POWER_ODB_top = $(POWER_LAYOUT)/6_final.odb
+POWER_ODB_tile = $(POWER_TILE_LAYOUT)/6_final.odb
+POWER_SPEF_top = $(POWER_LAYOUT)/6_final.spef
+POWER_SPEF_tile = $(POWER_TILE_LAYOUT)/6_final.spef
+
+power_scale = python3 scripts/scale_spef.py --scale $(RC_SCALE_$(2)) $(POWER_SPEF_$(1)) $(POWER_DIR)/$(1)_rc$(2).spef
+
+power_session = POWER_LEVEL=$(1) POWER_CORNER=$(2) POWER_DIR=$(POWER_DIR) POWER_ACTIVITY=$(POWER_ACTIVITY) \
+  POWER_TILE_ACTIVITY=$(if $(filter tile,$(1)),$(POWER_TILE_ACTIVITY)) \
+  POWER_LIBS="$(call POWER_LIBS_$(1),$(2))" POWER_SDC=$(POWER_SDC_$(1)) \
+  ODB_FILE=$(POWER_ODB_$(1)) SPEF_FILE=$(POWER_DIR)/$(1)_rc$(VIEW_RC_$(2)).spef \
+  $(LAYOUT_CMD) $(PROJECT_ROOT)/scripts/power_report.tcl > $(POWER_DIR)/$(2)_$(1).log 2>&1 \
+  || (tail -20 $(POWER_DIR)/$(2)_$(1).log; exit 1)
+
+.PHONY: power-report
+power-report:
+	$(if $(filter puffin_dts,$(DESIGN_NAME)),,$(error power-report needs LEVEL=puffin_dts))
+	test -s $(POWER_ACTIVITY) || (echo "power-report: no activity file $(POWER_ACTIVITY)"; exit 1)
+	test -s $(POWER_TILE_ACTIVITY) || (echo "power-report: no activity file $(POWER_TILE_ACTIVITY)"; exit 1)
+	rm -rf $(POWER_DIR)
+	mkdir -p $(POWER_DIR)
+	$(foreach level,top tile,$(foreach rc,$(RC_CORNERS),$(call power_scale,$(level),$(rc)) && )) true
+	$(foreach corner,$(POWER_CORNERS),($(call power_session,top,$(corner))) && ($(call power_session,tile,$(corner))) && ) true
+	cat $(foreach corner,$(POWER_CORNERS),$(POWER_DIR)/$(corner)_top.txt $(POWER_DIR)/$(corner)_tile.txt)
