@@ -2,166 +2,274 @@
 Puffin-DTS integration notes
 ============================
 
-``puffin_dts`` is handed to chip integration as a routed block of 2,470 by 2,060 um on IHP SG13G2.
-It holds the four tiles, the seven SRAMs and the top's own logic, routes signals on Metal2 to
-TopMetal1 and leaves TopMetal2 to the chip grid. These notes give what the chip needs to place,
-power and clock it. The behaviour at the ports is in Puffin-DTS interface, and the floorplan in
+``puffin_dts`` is handed to chip integration as a routed block on IHP SG13G2. It holds the four
+tiles, the seven SRAMs and the top's own logic, routes its signals on Metal2 to TopMetal1 and
+leaves TopMetal2 to the chip grid. These notes give what the chip needs to place, power, clock,
+reset and test it. The behaviour at the ports is in Puffin-DTS interface, and the floorplan in
 Puffin-DTS specification, section Floorplan.
 
-Figures below come from the routed top of ``runs/top_06_capacitance_margin.rst`` unless a row
-names another run.
+Figures come from the make signoff run of commit ``1da1336`` unless a sentence names another
+source. Each names the command or file that gave it.
+
+Outline and layers
+==================
+
+The die is 2,470 by 2,060 um (5.088 mm2) and the core, which holds the rows, lies 10.08 um inside
+the west and east edges and 11.34 um inside the south and north edges. The block uses these
+layers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use in the block
+     - what the chip may do over it
+   * - Metal1
+     - cell rails and pins, no signal routing
+     - nothing
+   * - Metal2 to Metal5
+     - signal and clock routing, the tiles' grids, SRAM pins
+     - nothing
+   * - TopMetal1
+     - signal routing and the block's supply straps, which are its supply pins
+     - nothing, apart from the via stacks of the chip grid onto the supply straps
+   * - TopMetal2
+     - unused
+     - the chip grid and chip routing
+
+The abstract blocks every layer from Metal1 to TopMetal1 over the whole block (section Views).
+
+Inside the block the four tiles stand in one column west of the middle, with the two 512x64 track
+SRAMs in a row along the north edge and the 256x48 vertex SRAM in the south-west corner, the
+512x16 east of it. The three 64x64 cut SRAMs stand upright in the east part, two of them against
+the east edge on either side of the candidate pins. The column stands 87 um above the south macro
+row and 170 um below the north one, for the track SRAMs' buses (run record
+``top_11_route_overflow``).
 
 Pins
 ====
 
-Every signal pin is 1 um long and lies inside the die on the edge named. West and east pins are on
-Metal3 and north pins on Metal2. Bits of a bus run upward (west, east) or eastward (north) from bit 0.
-
-.. list-table::
-   :header-rows: 1
-
-   * - group
-     - edge
-     - span (um)
-     - pitch (um)
-   * - ``vtx_valid``, ``vtx_ready``, ``vtx_first``, ``vtx_last``, ``vtx_empty``, ``vtx_event``,
-       ``vtx_data``
-     - west
-     - y = 222.60 to 383.88
-     - 2.52
-   * - ``trk_valid``, ``trk_ready``, ``trk_first``, ``trk_last``, ``trk_empty``, ``trk_event``,
-       ``trk_data``
-     - west
-     - y = 1,430.10 to 1,833.30
-     - 2.52
-   * - ``cand_valid``, ``cand_ready``, ``cand_last``, ``cand_empty``, ``cand_event``, ``cand_data``
-     - east
-     - y = 928.20 to 1,127.28
-     - 2.52
-   * - ``clk``, ``rst_n``
-     - north
-     - x = 803.04, 805.92
-     - 2.88
-   * - ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``,
-       ``pready``, ``pslverr``, ``prdata``
-     - north
-     - x = 1,619.04 to 1,855.20
-     - 2.88
-   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - north
-     - x = 1,869.60 to 1,947.36
-     - 2.88
+Every signal pin is a rectangle 1 um deep from its edge and 0.2 um along it, inside the die. Bus
+bits are placed from bit 0 upward, northward on the west and east edges and eastward on the north
+edge, so the span below runs from bit 0 to the top bit. The south edge has no pins. West and east
+pins lie on Metal3 at a pitch of 2.52 um, north pins on Metal2 at 2.88 um.
 
 Supplies and feed points
 ========================
 
-The block's supply pins are its TopMetal1 straps, 4.0 um wide, which run the height of the core
-(y = 11.34 to 2,048.76 um). There are 44 VDD straps centred at x = 36.52 + 57.6 k um and 42 VSS
-straps centred at x = 65.32 + 57.6 k um. The strap pattern is fixed by the east cut macros, whose
-Metal4 supply pins only TopMetal1 can reach.
+The block's supply pins are its TopMetal1 straps, 4.0 um wide, which run north to south over the
+core, VDD and VSS in turn on a pitch of 57.6 um for each net.
 
 The chip grid must feed the block from TopMetal2 straps that run east to west over it, VDD and VSS
 in turn, each net at a pitch of at most 100 um, and that drop a via stack onto every TopMetal1
-strap of their own net where they cross it. The block's IR drop was computed for straps at
-y = 25 + 100 k um (VDD) and y = 75 + 100 k um (VSS), 912 VDD and 840 VSS feed points. These are
-the sign-off's ``[power]`` sources, written by ``make feed-points`` (``scripts/feed_points.tcl``).
+strap of their own net where they cross it. The block's drop was computed for VDD straps at
+y = 25 + 100 k um and VSS straps at y = 75 + 100 k um, and every crossing with a strap of the same
+net counts as a feed point. ``make feed-points`` (``scripts/feed_points.tcl``) writes these points
+as the sign-off's power sources.
 
-We chose the pitch from the top's share of the drop, 2% of 1.2 V (24 mV), of the 3% per rail that
-the chip allows. The flow's own analysis (slow corner, the flow's default activity, each tile at
-its own routed run's 88.3 mW) gives:
+The specification allows a static drop of 3% per rail, 1% inside the tile and 2% in the top
+(24 mV at 1.2 V), because the two levels add. The drop of the chip grid itself, from the bumps to
+the TopMetal2 straps, is the chip's own and is not counted here.
 
-.. list-table::
-   :header-rows: 1
-
-   * - TopMetal2 pitch per net
-     - worst VDD drop
-     - worst VSS drop
-   * - 100 um
-     - 9.80 mV (0.82%)
-     - 9.56 mV (0.80%)
-   * - 200 um
-     - 10.00 mV (0.83%)
-     - 10.02 mV (0.83%)
-   * - 2,500 um (one strap of each net)
-     - 51.09 mV (4.26%)
-     - 81.09 mV (6.76%)
-
-Most of the drop lies in the via stacks and Metal1 rails between the TopMetal1 straps, so it
-changes little between 100 and 200 um. We still ask for 100 um, because the TopMetal1 straps then
-carry current over no more than 50 um to a feed point and the drop stays under half of the top's
-share. That leaves room for the difference between the flow's power estimate (573 mW in all) and
-the workload's, which the sign-off uses. The drop of the chip grid itself, from the bumps to the
-TopMetal2 straps, is the chip's own and is not included.
-
-Clock
-=====
-
-``clk`` and ``pclk`` enter on the north edge and each drives its own tree inside the block, built
-with a fanout of at most 8. The tiles' clock pins are clocked about 1.3 ns (slow corner) before
-the top's registers, which makes up for the tiles' own insertion delay, and the SRAMs up to 0.9 ns
-before them, for their read paths.
-
-The chip tree must balance the block's insertion delay from its ``clk`` pin to its registers
-against its other registers. The figures are the mean arrival at the block's registers from the
-sign-off's extraction. The clock skew among the block's registers is 0.59 ns, and the registers
-on port paths lie within 0.26 ns of the mean.
+Clocks
+======
 
 .. list-table::
    :header-rows: 1
 
    * - clock
-     - corner
-     - latency from the pin to the registers (ns)
-   * - ``clk``
-     - slow
-     - 3.50
-   * - ``clk``
-     - typical
-     - 2.18
-   * - ``clk``
-     - fast
-     - 1.42
-   * - ``pclk``
-     - slow
-     - 1.31
-   * - ``pclk``
-     - fast
-     - 0.56
+     - port
+     - period, func (ns)
+     - period, shift (ns)
+     - setup uncertainty (ns)
+     - hold uncertainty (ns)
+   * - core
+     - ``clk``
+     - 8.316 (120.24 MHz)
+     - 40
+     - 0.25
+     - 0.05
+   * - APB
+     - ``pclk``
+     - 20 (50 MHz)
+     - 40
+     - 0.6
+     - 0.05
 
-``pclk`` is asynchronous to ``clk`` and need not be balanced against it.
+``clk`` and ``pclk`` enter on the north edge and each drives its own tree inside the block, built
+with a fanout of at most 8 and a skew bound of 0.25 ns (run record ``top_09_clock_tree``). The
+tree clocks each tile's pin ahead of the top's registers by about the tile's own insertion delay,
+so that the tiles' registers are clocked with the top's, and clocks the SRAMs with the registers.
+Timing is signed off with 5% derates on cells and nets, early and late.
+
+The chip tree must balance the block's insertion delay, from its ``clk`` pin to its registers,
+against its own registers. ``pclk`` is asynchronous to ``clk`` and need not be balanced against
+it, or against anything else at the block.
+
+The tile's own stage margins are in the run record ``tile_03_stage_table``. The register copies
+that the specification, section Register copies, plans for the worst stages are off in this
+layout, as that section explains, and no figure here counts on them.
+
+The APB clock and software
+--------------------------
+
+Settings, the counter snapshot and the core's reset status cross between ``pclk`` and ``clk``
+through handshakes with two-flop synchronizers, so every APB access that reaches the core takes
+a few cycles of both clocks to show its effect. The accesses themselves are in Puffin-DTS
+interface, sections APB accesses and Settings changes. Software must allow for the following:
+
+- While the core is in reset (STATUS bit 0), an access to the settings (0x000 to 0x008), CONTROL
+  (0x00C) or a counter (0x020 to 0x044) ends at once with ``pslverr``. A read returns 0 and a
+  write is lost, so software must repeat it once bit 0 reads 0. STATUS and unused addresses
+  answer normally.
+- A settings write while a transfer is pending or open (STATUS bit 1), or a CONTROL write while a
+  snapshot is open (bit 2), is held with ``pready`` low until the crossing closes, a few cycles of
+  each clock later. The bus master must accept wait states of that length.
+- A new setting applies from the next event whose loop starts after the transfer, never within an
+  event. An event taken completely after STATUS bit 1 reads 0 again uses the new value. Events in
+  flight at the write may use either value, so a threshold change is only exact at an event
+  boundary that software controls (for example with the sources stopped).
+- Counters are read from the last snapshot. Software writes 1 to CONTROL bit 0, waits for STATUS
+  bit 2 to read 0, and then reads all ten, which belong to one ``clk`` edge.
+- After a core reset the core takes the APB registers' current values before it starts an event
+  (STATUS bit 3 rises), so settings written before the reset need not be written again.
 
 Port budgets
 ============
 
-Every budget counts from the mean arrival of its clock at the block's registers (``at_mean_arrival``
-in ``constraints/puffin_dts.sdc``), not from the clock pin. The chip's logic outside a port may use
-the time below, measured from the same edge at the registers that the chip tree balances. Inputs
-are driven by ``sg13g2_buf_4`` and outputs see 20 fF.
+Every budget counts from the mean arrival of its clock at the block's registers
+(``at_mean_arrival`` in ``constraints/puffin_dts.sdc``), not from the clock pin. The chip's logic
+outside a port may use the time below, measured from the same edge at the registers that the chip
+tree balances. Inputs are driven by ``sg13g2_buf_4`` and outputs see 20 fF. Hold outside the
+block counts from 0 in both modes.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - clock
-     - outside the block, inputs and outputs (ns)
+     - func (ns)
+     - shift (ns)
    * - ``trk_*``, ``vtx_*``
      - ``clk``
+     - 3.7
      - 3.7
    * - ``cand_*``
      - ``clk``
      - 3.3
-   * - APB
+     - 3.3
+   * - APB (``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``, ``prdata``, ``pready``,
+       ``pslverr``)
      - ``pclk``
      - 10.0
-   * - ``scan_in``, ``scan_out`` bits 0 to 11, ``scan_en``, ``test_mode``
+     - 10.0
+   * - ``scan_in``, ``scan_out`` bits 0 to 11
      - ``clk``
-     - 40% of the period (16.0 in shift mode)
+     - 3.33 (40% of the period)
+     - 16.0
    * - ``scan_in``, ``scan_out`` bit 12
      - ``pclk``
-     - 40% of the period (16.0 in shift mode)
+     - 8.0 (40% of the period)
+     - 16.0
 
-Hold outside the block counts from 0. ``rst_n`` and ``presetn`` are asynchronous and must reach
-the block within one period of their own clock.
+The SDC sets these budgets in both modes, and ``signoff/puffin_dts.toml`` has the sign-off check
+each port in both, not only in its own mode. ``scan_en`` and ``test_mode`` also carry 40% of the
+core period in the SDC, but both are held by case analysis in both modes (0 in func, 1 in shift),
+so no path from them is timed there.
+
+``rst_n`` and ``presetn`` are asynchronous. Each must reach the block's flops within one period of
+its own clock, counted without the clock latency, and hold has no meaning for them. The same
+bound applies to the paths between ``clk`` and ``pclk`` inside the block. Section How the timing
+views are written explains how the chip must time these four bounds against the views.
+
+Resets
+======
+
+``rst_n`` resets the core and ``presetn`` the APB register file. Both are active low and asserted
+asynchronously, and each is released through its own ``puffin_reset_sync``, two flops on its own
+clock, at the second rising edge of that clock after the port rises. The tiles take the top's
+synchronized core reset and have no synchronizer of their own. The clock must run for a release
+to take effect. With ``test_mode`` = 1 both synchronizers pass the port's reset straight through,
+so that the tester controls every flop's reset directly in shift mode. ``test_mode`` must be 0 in
+functional operation.
+
+Either reset can be applied alone at any time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - while low
+     - after release
+   * - ``rst_n`` alone
+     - ``trk_ready``, ``vtx_ready``, ``cand_valid``, ``cand_empty`` and ``cand_last`` are 0.
+       Stored events, results and the live counters are lost, and an event being sent stops
+       without ``cand_last``. The APB registers and the counter copies keep their values. After
+       two or three ``pclk`` edges STATUS bit 0 rises, and accesses to the settings, CONTROL and
+       counters end with ``pslverr``
+     - The ready outputs rise at the third ``clk`` edge, and the first beat can be taken at the
+       fourth. Beats are discarded until one with ``_first``. The APB side sends the settings, and
+       no event starts until the core holds them (STATUS bit 3)
+   * - ``presetn`` alone
+     - ``pready`` and ``pslverr`` are 0 and no access completes. The settings registers return to
+       their reset values, counter reads return 0 and an open snapshot is dropped. The core runs
+       on with its settings
+     - Accesses complete from the sixth ``pclk`` edge. The default settings are sent to the core
+       and apply from the next event that starts after they arrive
+
+At power-up both resets are held low until both clocks run, and may then be released in either
+order. A settings transfer cut by either reset starts again once both sides are out of reset, and
+the settings cannot be written while the core is in reset. The following order gives the first
+events the chip's own settings:
+
+1. Hold ``rst_n`` and ``presetn`` low with both clocks running, and ``test_mode`` and ``scan_en``
+   at 0.
+2. Release both. The core takes the default settings.
+3. Wait for STATUS bit 0 to read 0.
+4. Write CUT_THRESHOLD, PAIR_THRESHOLD and PARALLEL_LIMIT as needed, and wait for STATUS bit 1 to
+   read 0.
+5. Start the track and vertex sources. An event that is complete before step 4 ends may use the
+   defaults.
+
+The cycle-by-cycle behaviour of each reset at the ports is in Puffin-DTS interface, section
+Resets, and the rules behind it in Puffin-DTS specification, section Resets.
+
+Scan
+====
+
+The block has S = 2 * NUM_TILES + 5 = 13 scan chains, each with its own ``scan_in`` and
+``scan_out`` bit. ``scan_en`` = 1 selects the scan input of every flop and opens every clock gate,
+and ``test_mode`` = 1 bypasses the reset synchronizers. Both are 0 in functional operation. In
+shift mode both clocks run at 40 ns, and each chain shifts on its own clock. No chain mixes
+``clk`` and ``pclk`` flops, and no chain ends on a synchronizer's first stage.
+
+The sign-off times shift mode and functional operation, with ``scan_en`` and ``test_mode`` held.
+A capture at the shift period runs the functional paths at 40 ns, which func mode covers at
+8.316 ns. A change of ``scan_en`` or ``test_mode`` is not timed by the sign-off. The flow's own
+mode leaves ``scan_en`` free, with 40% of the core period outside the block, so the layout was
+repaired for it, but ``test_mode`` was held at 0 there. The tester should therefore change
+``test_mode`` only with both clocks stopped. ``make scan-shift`` simulates a shift through every
+chain of the layout's netlist.
+
+Power
+=====
+
+``make power-report LEVEL=puffin_dts`` (``scripts/power_report.tcl``) gives the block's power at
+each corner, each in a session of its own. It reads the routed top with its parasitics scaled to
+the corner, the kit's and the SRAMs' Liberty of that corner and the tiles' views, and takes its
+activity from the top bench's workload run (``+test=workload``, back-to-back full events at the
+full input rate), which the top's sign-off records for every pin of the final netlist in
+``build/signoff/puffin_dts/activity/activity.tcl``. That file gives each pin's transitions per
+second and the share of time it is high. The report stops when the file is missing or names a pin
+that the layout lacks (``tests/cases/power_activity_stale.tcl``), and when more than 1% of the
+layout's pins have no activity in it.
+
+The tiles' views carry timing only, with no internal or leakage power, and the top's run records
+no activity inside a tile. A second session at each corner therefore reads the tile's routed
+netlist with its own parasitics, scaled in the same way, and the activity of the tile's own
+sign-off run (the tile bench's ``+test=random``), and counts the tile's power once for each of the
+four instances. The same session prints what the timer gives when it propagates activity from the
+tile's inputs alone. That came out several times the simulated figure, so it is not used.
 
 Views
 =====
@@ -315,3 +423,19 @@ Each edits, removes or replaces one file in a copy of the hand-off, names the pa
 and a piece of its message, and counts as a miss if that part passes or fails for another reason.
 The run record "Top, hand-off views and their check" gives the test build's manifest, the check's
 results and the cases.
+
+What rests on an estimate
+=========================
+
+The views' own estimates (scaled parasitics, the SRAMs' fast models at -55 C, the tile as its
+view) are listed in section Corners. No figure in these notes rests on a typical-only model,
+since the kit's cells, the SRAMs and the tile have Liberty at all three corners. Beyond the views:
+
+- The power's activity is simulated for the top's own cells and the SRAMs, from the top bench's
+  workload run on the final netlist. The tiles' activity comes from the tile bench's own workload
+  instead, which drives the tile's data inputs harder than the top does, so the
+  tiles' share is more likely high than low.
+- The power at the slow and fast corners uses parasitics scaled from the nominal extraction, as
+  the views do.
+- The feed-point drop of section Supplies and feed points is the flow's analysis with the flow's
+  default activity, not the workload's.
