@@ -39,12 +39,13 @@ layers:
 
 The abstract blocks every layer from Metal1 to TopMetal1 over the whole block (section Views).
 
-Inside the block the four tiles stand in one column west of the middle, with the two 512x64 track
-SRAMs in a row along the north edge and the 256x48 vertex SRAM in the south-west corner, the
-512x16 east of it. The three 64x64 cut SRAMs stand upright in the east part, two of them against
-the east edge on either side of the candidate pins. The column stands 87 um above the south macro
-row and 170 um below the north one, for the track SRAMs' buses (run record
-``top_11_route_overflow``).
+Inside the block the four tiles stand in one column (x = 234.7 to 1,888.3 um, y = 287.3 to
+1,685.9 um), with the two 512x64 track SRAMs in a row along the north edge and the 256x48 vertex
+SRAM in the south-west corner, the 512x16 track SRAM east of it. The column stands 87 um above the
+south macro row and 170 um below the north one, for the track SRAMs' buses (run record
+``top_11_route_overflow``). The three 64x64 cut SRAMs stand upright in the east part, two of them
+against the east edge on either side of the candidate pins and the third 103 um east of the
+column. The positions are those of the final DEF.
 
 Pins
 ====
@@ -52,24 +53,316 @@ Pins
 Every signal pin is a rectangle 1 um deep from its edge and 0.2 um along it, inside the die. Bus
 bits are placed from bit 0 upward, northward on the west and east edges and eastward on the north
 edge, so the span below runs from bit 0 to the top bit. The south edge has no pins. West and east
-pins lie on Metal3 at a pitch of 2.52 um, north pins on Metal2 at 2.88 um.
+pins lie on Metal3 at a pitch of 2.52 um, north pins on Metal2 at 2.88 um. The pins stand where
+they stood before the floorplan changes of run record ``top_11_route_overflow``.
+
+The table is the first part of the output of ``make pin-table LEVEL=puffin_dts``
+(``scripts/pin_table.py``) on the final DEF of the make signoff run of commit ``1da1336``, as
+printed.
+
+.. list-table:: Signal pins
+   :header-rows: 1
+
+   * - edge
+     - port
+     - direction
+     - layer
+     - bit 0 to top bit (um)
+     - pitch (um)
+   * - west
+     - ``vtx_valid``
+     - input
+     - Metal3
+     - y = 222.60
+     - 
+   * - west
+     - ``vtx_ready``
+     - output
+     - Metal3
+     - y = 225.12
+     - 
+   * - west
+     - ``vtx_first``
+     - input
+     - Metal3
+     - y = 227.64
+     - 
+   * - west
+     - ``vtx_last``
+     - input
+     - Metal3
+     - y = 230.16
+     - 
+   * - west
+     - ``vtx_empty``
+     - input
+     - Metal3
+     - y = 232.68
+     - 
+   * - west
+     - ``vtx_event[11:0]``
+     - input
+     - Metal3
+     - y = 235.20 to 262.92
+     - 2.52
+   * - west
+     - ``vtx_data[47:0]``
+     - input
+     - Metal3
+     - y = 265.44 to 383.88
+     - 2.52
+   * - west
+     - ``trk_valid``
+     - input
+     - Metal3
+     - y = 1,430.10
+     - 
+   * - west
+     - ``trk_ready``
+     - output
+     - Metal3
+     - y = 1,432.62
+     - 
+   * - west
+     - ``trk_first``
+     - input
+     - Metal3
+     - y = 1,435.14
+     - 
+   * - west
+     - ``trk_last``
+     - input
+     - Metal3
+     - y = 1,437.66
+     - 
+   * - west
+     - ``trk_empty``
+     - input
+     - Metal3
+     - y = 1,440.18
+     - 
+   * - west
+     - ``trk_event[11:0]``
+     - input
+     - Metal3
+     - y = 1,442.70 to 1,470.42
+     - 2.52
+   * - west
+     - ``trk_data[143:0]``
+     - input
+     - Metal3
+     - y = 1,472.94 to 1,833.30
+     - 2.52
+   * - north
+     - ``clk``
+     - input
+     - Metal2
+     - x = 803.04
+     - 
+   * - north
+     - ``rst_n``
+     - input
+     - Metal2
+     - x = 805.92
+     - 
+   * - north
+     - ``pclk``
+     - input
+     - Metal2
+     - x = 1,619.04
+     - 
+   * - north
+     - ``presetn``
+     - input
+     - Metal2
+     - x = 1,621.92
+     - 
+   * - north
+     - ``psel``
+     - input
+     - Metal2
+     - x = 1,624.80
+     - 
+   * - north
+     - ``penable``
+     - input
+     - Metal2
+     - x = 1,627.68
+     - 
+   * - north
+     - ``pwrite``
+     - input
+     - Metal2
+     - x = 1,630.56
+     - 
+   * - north
+     - ``paddr[11:0]``
+     - input
+     - Metal2
+     - x = 1,633.44 to 1,665.12
+     - 2.88
+   * - north
+     - ``pwdata[31:0]``
+     - input
+     - Metal2
+     - x = 1,668.00 to 1,757.28
+     - 2.88
+   * - north
+     - ``pready``
+     - output
+     - Metal2
+     - x = 1,760.16
+     - 
+   * - north
+     - ``pslverr``
+     - output
+     - Metal2
+     - x = 1,763.04
+     - 
+   * - north
+     - ``prdata[31:0]``
+     - output
+     - Metal2
+     - x = 1,765.92 to 1,855.20
+     - 2.88
+   * - north
+     - ``scan_en``
+     - input
+     - Metal2
+     - x = 1,869.60
+     - 
+   * - north
+     - ``test_mode``
+     - input
+     - Metal2
+     - x = 1,872.48
+     - 
+   * - north
+     - ``scan_in[12:0]``
+     - input
+     - Metal2
+     - x = 1,875.36 to 1,909.92
+     - 2.88
+   * - north
+     - ``scan_out[12:0]``
+     - output
+     - Metal2
+     - x = 1,912.80 to 1,947.36
+     - 2.88
+   * - east
+     - ``cand_valid``
+     - output
+     - Metal3
+     - y = 928.20
+     - 
+   * - east
+     - ``cand_ready``
+     - input
+     - Metal3
+     - y = 930.72
+     - 
+   * - east
+     - ``cand_last``
+     - output
+     - Metal3
+     - y = 933.24
+     - 
+   * - east
+     - ``cand_empty``
+     - output
+     - Metal3
+     - y = 935.76
+     - 
+   * - east
+     - ``cand_event[11:0]``
+     - output
+     - Metal3
+     - y = 938.28 to 966.00
+     - 2.52
+   * - east
+     - ``cand_data[63:0]``
+     - output
+     - Metal3
+     - y = 968.52 to 1,127.28
+     - 2.52
 
 Supplies and feed points
 ========================
 
-The block's supply pins are its TopMetal1 straps, 4.0 um wide, which run north to south over the
-core, VDD and VSS in turn on a pitch of 57.6 um for each net.
+The block's supply pins are its TopMetal1 straps, which run north to south over the core, VDD and
+VSS in turn on a pitch of 57.6 um for each net. The table is the second part of the same
+``make pin-table`` output.
+
+.. list-table:: Supply pins
+   :header-rows: 1
+
+   * - net
+     - layer
+     - straps
+     - width (um)
+     - centres (um)
+     - extent (um)
+   * - ``VDD``
+     - TopMetal1
+     - 43
+     - 4.00
+     - x = 36.52 + 57.60 k, k = 0 to 42
+     - y = 11.12 to 2,049.39
+   * - ``VSS``
+     - TopMetal1
+     - 42
+     - 4.00
+     - x = 65.32 + 57.60 k, k = 0 to 41
+     - y = 10.71 to 2,048.98
+
+The strap pattern is fixed by the east cut SRAMs, whose Metal4 supply pins only TopMetal1 can
+reach. The block has no supply pin on another layer.
 
 The chip grid must feed the block from TopMetal2 straps that run east to west over it, VDD and VSS
 in turn, each net at a pitch of at most 100 um, and that drop a via stack onto every TopMetal1
 strap of their own net where they cross it. The block's drop was computed for VDD straps at
 y = 25 + 100 k um and VSS straps at y = 75 + 100 k um, and every crossing with a strap of the same
 net counts as a feed point. ``make feed-points`` (``scripts/feed_points.tcl``) writes these points
-as the sign-off's power sources.
+as the sign-off's power sources, 903 for VDD and 840 for VSS on the final layout.
 
 The specification allows a static drop of 3% per rail, 1% inside the tile and 2% in the top
 (24 mV at 1.2 V), because the two levels add. The drop of the chip grid itself, from the bumps to
-the TopMetal2 straps, is the chip's own and is not counted here.
+the TopMetal2 straps, is the chip's own and is not counted here. We chose the pitch from the top's
+share. ``make feed-points`` works at the slow corner with the flow's own power analysis, its
+default activity and each tile at its own routed run's 88.3 mW, 589 mW in all. On the final
+layout it gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - TopMetal2 pitch per net
+     - feed points, VDD and VSS
+     - worst VDD drop
+     - worst VSS drop
+   * - 100 um
+     - 903, 840
+     - 10.78 mV (0.90%)
+     - 18.08 mV (1.51%)
+   * - 200 um
+     - 430, 420
+     - 11.03 mV (0.92%)
+     - 18.01 mV (1.50%)
+   * - 2,500 um (one strap of each net)
+     - 43, 42
+     - 42.70 mV (3.56%)
+     - 86.00 mV (7.17%)
+
+The 100 um row is the make signoff run's own step. The other two rows are
+``scripts/feed_points.tcl`` with ``FEED_PITCH`` set to 200 and 2,500 on the same layout, run
+apart from it, and the last of them stops on the drop as it should.
+
+Most of the drop lies in the via stacks and Metal1 rails between the TopMetal1 straps, so it
+changes little between 100 and 200 um. The worst VSS point lies at (882, 155) um, among the pair
+unit's registers in the south channel east of the 512x16 SRAM. We still ask for 100 um, because
+the TopMetal1 straps then carry current over no more than 50 um to a feed point. VSS leaves
+5.9 mV of the top's 24 mV. That is about twice the VSS drop of the layout of run record
+``top_06_capacitance_margin`` (9.6 mV), a change we have not traced, so the chip grid must not
+thin out over the south part of the block.
 
 Clocks
 ======
@@ -104,7 +397,47 @@ Timing is signed off with 5% derates on cells and nets, early and late.
 
 The chip tree must balance the block's insertion delay, from its ``clk`` pin to its registers,
 against its own registers. ``pclk`` is asynchronous to ``clk`` and need not be balanced against
-it, or against anything else at the block.
+it, or against anything else at the block. The latency at the block's sinks, from
+``make clock-report LEVEL=puffin_dts`` (with ``CLOCK_REPORT_NAME=pclk`` for the APB clock) on the
+final layout of the make signoff run, is the late arrival at the slow corner with the flow's
+extraction and the 5% derate, so it stands a little above a mean arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - count
+     - latency, least to most (ns)
+     - mean (ns)
+   * - ``clk``
+     - the top's registers
+     - 10,776
+     - 1.994 to 2.281
+     - 2.084
+   * - ``clk``
+     - the tiles' clock pins
+     - 4
+     - 0.885 to 0.895
+     - 0.890
+   * - ``clk``
+     - the tiles' registers, with the views' 1.250 ns
+     - 4 tiles
+     - 2.135 to 2.145
+     -
+   * - ``clk``
+     - the SRAMs' clock pins
+     - 7
+     - 1.936 to 2.111
+     - 1.998
+   * - ``pclk``
+     - the top's registers
+     - 466
+     - 1.019 to 1.065
+     - 1.045
+
+The ``clk`` tree has 2,183 buffers in 5 to 15 levels and the ``pclk`` tree 93 in 7 to 8. The
+report lists every gated branch with its gate's arrival.
 
 The tile's own stage margins are in the run record ``tile_03_stage_table``. The register copies
 that the specification, section Register copies, plans for the worst stages are off in this
@@ -242,6 +575,36 @@ The block has S = 2 * NUM_TILES + 5 = 13 scan chains, each with its own ``scan_i
 and ``test_mode`` = 1 bypasses the reset synchronizers. Both are 0 in functional operation. In
 shift mode both clocks run at 40 ns, and each chain shifts on its own clock. No chain mixes
 ``clk`` and ``pclk`` flops, and no chain ends on a synchronizer's first stage.
+
+The lengths are those of the chain reports of the final layouts of the make signoff run
+(``scan_chains.txt`` in the reports folder of each level), counted by chain. Each tile's chains
+pass straight through to their ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - clock
+     - chain
+     - flops each
+   * - 0, 2, 4, 6
+     - ``clk``
+     - chain 0 of tiles 0, 1, 2, 3
+     - 1,135
+   * - 1, 3, 5, 7
+     - ``clk``
+     - chain 1 of tiles 0, 1, 2, 3
+     - 1,134
+   * - 8 to 11
+     - ``clk``
+     - the top's core registers
+     - 2,694
+   * - 12
+     - ``pclk``
+     - the top's ``pclk`` registers
+     - 466
+
+The 20,318 flops load in 2,694 shift cycles, 107.8 us at 40 ns.
 
 The sign-off times shift mode and functional operation, with ``scan_en`` and ``test_mode`` held.
 A capture at the shift period runs the functional paths at 40 ns, which func mode covers at
