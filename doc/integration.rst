@@ -728,7 +728,7 @@ from the block's clock pin and includes the block's own clock tree.
 The views hold every port check against the clock pin, with the block's clock latency inside.
 The top's SDC bounds ``rst_n``, ``presetn`` and the crossings between ``clk`` and ``pclk`` by a
 ``set_max_delay -ignore_clock_latency``. The same bound applied by the chip to a view's arc would
-take the latency off twice, about 3.3 ns too optimistic for ``rst_n`` at the slow corner. The
+take the latency off twice, about 2.2 ns too optimistic for ``rst_n`` at the slow corner. The
 chip must time these paths against the views with the latency counted, or use the budgets of
 section Port budgets.
 
