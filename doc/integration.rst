@@ -8,8 +8,10 @@ leaves TopMetal2 to the chip grid. These notes give what the chip needs to place
 reset and test it. The behaviour at the ports is in Puffin-DTS interface, and the floorplan in
 Puffin-DTS specification, section Floorplan.
 
-Figures come from the make signoff run of commit ``1da1336`` unless a sentence names another
-source. Each names the command or file that gave it.
+Figures come from the make signoff run unless a sentence names another source, and each names
+the command or file that gave it. That run is ``make signoff LEVELS=puffin_dts`` of commit
+``f80fdb4``, which went on from the tile of the make signoff run of commit ``1da1336`` and built
+the top afresh (run record ``top_14_antenna_and_port_buffers``).
 
 Outline and layers
 ==================
@@ -57,7 +59,7 @@ pins lie on Metal3 at a pitch of 2.52 um, north pins on Metal2 at 2.88 um. The p
 they stood before the floorplan changes of run record ``top_11_route_overflow``.
 
 The table is the first part of the output of ``make pin-table LEVEL=puffin_dts``
-(``scripts/pin_table.py``) on the final DEF of the make signoff run of commit ``1da1336``, as
+(``scripts/pin_table.py``) on the final DEF of the make signoff run, as
 printed.
 
 .. list-table:: Signal pins
@@ -329,7 +331,7 @@ The specification allows a static drop of 3% per rail, 1% inside the tile and 2%
 (24 mV at 1.2 V), because the two levels add. The drop of the chip grid itself, from the bumps to
 the TopMetal2 straps, is the chip's own and is not counted here. We chose the pitch from the top's
 share. ``make feed-points`` works at the slow corner with the flow's own power analysis, its
-default activity and each tile at its own routed run's 88.3 mW, 589 mW in all. On the final
+default activity and each tile at its own routed run's 88.3 mW, 590 mW in all. On the final
 layout it gives:
 
 .. list-table::
@@ -341,16 +343,16 @@ layout it gives:
      - worst VSS drop
    * - 100 um
      - 903, 840
-     - 10.78 mV (0.90%)
-     - 18.08 mV (1.51%)
+     - 9.40 mV (0.78%)
+     - 17.96 mV (1.50%)
    * - 200 um
      - 430, 420
-     - 11.03 mV (0.92%)
-     - 18.01 mV (1.50%)
+     - 9.66 mV (0.80%)
+     - 17.89 mV (1.49%)
    * - 2,500 um (one strap of each net)
      - 43, 42
-     - 42.70 mV (3.56%)
-     - 86.00 mV (7.17%)
+     - 42.65 mV (3.55%)
+     - 85.47 mV (7.12%)
 
 The 100 um row is the make signoff run's own step. The other two rows are
 ``scripts/feed_points.tcl`` with ``FEED_PITCH`` set to 200 and 2,500 on the same layout, run
@@ -360,7 +362,7 @@ Most of the drop lies in the via stacks and Metal1 rails between the TopMetal1 s
 changes little between 100 and 200 um. The worst VSS point lies at (882, 155) um, among the pair
 unit's registers in the south channel east of the 512x16 SRAM. We still ask for 100 um, because
 the TopMetal1 straps then carry current over no more than 50 um to a feed point. VSS leaves
-5.9 mV of the top's 24 mV. That is about twice the VSS drop of the layout of run record
+6.0 mV of the top's 24 mV. That is about twice the VSS drop of the layout of run record
 ``top_06_capacitance_margin`` (9.6 mV), a change we have not traced, so the chip grid must not
 thin out over the south part of the block.
 
@@ -413,31 +415,34 @@ extraction and the 5% derate, so it stands a little above a mean arrival:
    * - ``clk``
      - the top's registers
      - 10,776
-     - 1.994 to 2.281
-     - 2.084
+     - 2.389 to 2.691
+     - 2.492
    * - ``clk``
      - the tiles' clock pins
      - 4
-     - 0.885 to 0.895
-     - 0.890
+     - 1.176 to 1.227
+     - 1.199
    * - ``clk``
-     - the tiles' registers, with the views' 1.250 ns
+     - the tiles' registers, with the views' 1.25 ns
      - 4 tiles
-     - 2.135 to 2.145
+     - 2.425 to 2.475
      -
    * - ``clk``
      - the SRAMs' clock pins
      - 7
-     - 1.936 to 2.111
-     - 1.998
+     - 2.271 to 2.454
+     - 2.343
    * - ``pclk``
      - the top's registers
      - 466
-     - 1.019 to 1.065
-     - 1.045
+     - 1.120 to 1.176
+     - 1.139
 
-The ``clk`` tree has 2,183 buffers in 5 to 15 levels and the ``pclk`` tree 93 in 7 to 8. The
-report lists every gated branch with its gate's arrival.
+The ``clk`` tree has 1,876 buffers in 6 to 15 levels and the ``pclk`` tree 87 in 5 to 6. The
+report lists every gated branch with its gate's arrival. The ``clk`` registers stand 0.4 ns later
+than in the routed top of run record ``top_09_clock_tree`` (mean 2.156 ns there), and about as
+much later than in the top of the make signoff run of commit ``1da1336`` (2.084 ns). We have not
+traced the change.
 
 The tile's own stage margins are in the run record ``tile_03_stage_table``. The register copies
 that the specification, section Register copies, plans for the worst stages are off in this
@@ -728,7 +733,7 @@ from the block's clock pin and includes the block's own clock tree.
 The views hold every port check against the clock pin, with the block's clock latency inside.
 The top's SDC bounds ``rst_n``, ``presetn`` and the crossings between ``clk`` and ``pclk`` by a
 ``set_max_delay -ignore_clock_latency``. The same bound applied by the chip to a view's arc would
-take the latency off twice, about 2.2 ns too optimistic for ``rst_n`` at the slow corner. The
+take the latency off twice, about 2.5 ns too optimistic for ``rst_n`` at the slow corner. The
 chip must time these paths against the views with the latency counted, or use the budgets of
 section Port budgets.
 
