@@ -364,7 +364,9 @@ unit's registers in the south channel east of the 512x16 SRAM. We still ask for 
 the TopMetal1 straps then carry current over no more than 50 um to a feed point. VSS leaves
 6.0 mV of the top's 24 mV. That is about twice the VSS drop of the layout of run record
 ``top_06_capacitance_margin`` (9.6 mV), a change we have not traced, so the chip grid must not
-thin out over the south part of the block.
+thin out over the south part of the block. The flow's 590 mW is about five times the workload's
+power at the slow corner (section Power), so the drops above are well beyond what the workload
+draws.
 
 Clocks
 ======
@@ -637,7 +639,73 @@ no activity inside a tile. A second session at each corner therefore reads the t
 netlist with its own parasitics, scaled in the same way, and the activity of the tile's own
 sign-off run (the tile bench's ``+test=random``), and counts the tile's power once for each of the
 four instances. The same session prints what the timer gives when it propagates activity from the
-tile's inputs alone. That came out several times the simulated figure, so it is not used.
+tile's inputs alone. That came out 4.6 to 4.7 times the simulated figure, so it is not used.
+
+``make power-report LEVEL=puffin_dts`` on the final layouts and both activity files of the make
+signoff run gives, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - top's registers
+     - top's logic
+     - top's clock tree
+     - SRAMs
+     - top in all
+     - each tile
+     - block
+     - current (mA)
+   * - ``slow_1p08V_125C``
+     - 13.67
+     - 6.71
+     - 6.77
+     - 12.13
+     - 39.31
+     - 19.80
+     - 118.52
+     - 110
+   * - ``typ_1p20V_25C``
+     - 16.01
+     - 8.12
+     - 8.37
+     - 13.93
+     - 46.46
+     - 23.94
+     - 142.22
+     - 119
+   * - ``fast_1p32V_m40C``
+     - 19.44
+     - 9.76
+     - 10.24
+     - 17.51
+     - 56.99
+     - 29.43
+     - 174.70
+     - 132
+
+The top in all also holds 0.03 to 0.04 mW for the top's wires that the tiles drive. Leakage is
+below 0.1 mW at every corner, so the figures follow the supply and the cells' speed. The current
+is the block's power over the corner's supply.
+
+The workload sends full events back to back, one every 1,020 cycles, where the chip receives one
+every 1,442 cycles on average (Puffin-DTS specification, section Budgets), so the figures are for
+the busiest case. At the tile inputs the two runs differ: the tile bench's run switches the tile's
+196 data inputs 11.5 times per ns in all, with ``pipe_en`` high 97.5% of the time, where the top's
+run switches them 2.5 times per ns, with ``pipe_en`` high 78.6% of the time. Most of the
+difference is in ``ld_track`` (8.7 against 0.4 transitions per ns), which the tile bench changes
+in every cycle and the top only at a hand-out, while ``bc_vertex`` switches 2.8 against 2.1 times
+per ns. The tiles' share above is therefore an upper estimate, though not by much inside the
+pipeline, which ``ld_track`` reaches only through the next-track register.
+
+The router's power analysis, which the report uses, gives the flops less internal power than
+OpenROAD's, which the sign-off uses. On the same final layout, activity and nominal parasitics,
+OpenROAD gives the top's registers 23.1 mW at the typical corner against 16.0 mW above, and the
+other groups within 0.1 mW. The tile's own sign-off run gives the tile 28.0 mW at the typical
+corner, with its own extraction, against 23.9 mW above. The kit's Liberty gives a flop's clock-pin
+power by the flop's state, and the two analyses weigh those states differently. Taken at the
+higher figures the block draws about 165 mW at the typical corner, and the chip should plan its
+supply for that.
 
 Views
 =====
@@ -801,9 +869,11 @@ since the kit's cells, the SRAMs and the tile have Liberty at all three corners.
 
 - The power's activity is simulated for the top's own cells and the SRAMs, from the top bench's
   workload run on the final netlist. The tiles' activity comes from the tile bench's own workload
-  instead, which drives the tile's data inputs harder than the top does, so the
+  instead, which drives the tile's data inputs harder than the top does (section Power), so the
   tiles' share is more likely high than low.
 - The power at the slow and fast corners uses parasitics scaled from the nominal extraction, as
   the views do.
+- The flops' internal power differs by about 40% between the router's power analysis and
+  OpenROAD's (section Power). The table gives the router's, the lower one.
 - The feed-point drop of section Supplies and feed points is the flow's analysis with the flow's
   default activity, not the workload's.
