@@ -11,7 +11,12 @@ Puffin-DTS specification, section Floorplan.
 Figures come from the make signoff run unless a sentence names another source, and each names
 the command or file that gave it. That run is ``make signoff LEVELS=puffin_dts`` of commit
 ``f80fdb4``, which went on from the tile of the make signoff run of commit ``1da1336`` and built
-the top afresh (run record ``top_14_antenna_and_port_buffers``).
+the top afresh (run record ``top_14_antenna_and_port_buffers``). Its whole sign-off run of the
+top passed 30 checks and failed one, the record check, only because the row
+``puffin_dts:record`` of ``signoff/pending`` no longer has anything to cover. Setup closed with
++0.666 ns at the slow corner and hold with +0.051 ns at the fast corner, and flat timing of the
+top with the routed tiles in place of their views (``make flat-timing``) with +0.632 ns and
++0.058 ns.
 
 Outline and layers
 ==================
@@ -365,8 +370,9 @@ the TopMetal1 straps then carry current over no more than 50 um to a feed point.
 6.0 mV of the top's 24 mV. That is about twice the VSS drop of the layout of run record
 ``top_06_capacitance_margin`` (9.6 mV), a change we have not traced, so the chip grid must not
 thin out over the south part of the block. The flow's 590 mW is about five times the workload's
-power at the slow corner (section Power), so the drops above are well beyond what the workload
-draws.
+power at the slow corner (section Power), so the workload's own drop lies well below these. The
+sign-off's static drop at the workload's power, from the same 903 and 840 feed points, is
+1.43 mV (0.12%).
 
 Clocks
 ======
@@ -440,11 +446,33 @@ extraction and the 5% derate, so it stands a little above a mean arrival:
      - 1.120 to 1.176
      - 1.139
 
+The sign-off gives the mean arrival at the registers with its own extraction. At sign-off the
+port budgets count from it, and it is the insertion delay that the chip tree balances:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``slow_1p08V_125C`` (ns)
+     - ``typ_1p20V_25C`` (ns)
+     - ``fast_1p32V_m40C`` (ns)
+   * - ``clk``
+     - 2.444
+     - 1.534
+     - 1.017
+   * - ``pclk``
+     - 1.118
+     - 0.710
+     - 0.473
+
+The sign-off also gives a clock skew of 0.283 ns among the block's registers, 0.111 ns between
+the registers on port paths and the mean, and a worst clock slew of 63 ps.
+
 The ``clk`` tree has 1,876 buffers in 6 to 15 levels and the ``pclk`` tree 87 in 5 to 6. The
-report lists every gated branch with its gate's arrival. The ``clk`` registers stand 0.4 ns later
-than in the routed top of run record ``top_09_clock_tree`` (mean 2.156 ns there), and about as
-much later than in the top of the make signoff run of commit ``1da1336`` (2.084 ns). We have not
-traced the change.
+report lists every gated branch with its gate's arrival. The ``clk`` registers stand 0.34 ns later
+on average than in the routed top of run record ``top_09_clock_tree`` (2.156 ns) and 0.41 ns later
+than in the top of the make signoff run of commit ``1da1336`` (2.084 ns). We have not traced the
+change.
 
 The tile's own stage margins are in the run record ``tile_03_stage_table``. The register copies
 that the specification, section Register copies, plans for the worst stages are off in this
@@ -619,7 +647,8 @@ A capture at the shift period runs the functional paths at 40 ns, which func mod
 mode leaves ``scan_en`` free, with 40% of the core period outside the block, so the layout was
 repaired for it, but ``test_mode`` was held at 0 there. The tester should therefore change
 ``test_mode`` only with both clocks stopped. ``make scan-shift`` simulates a shift through every
-chain of the layout's netlist.
+chain of the layout's netlist, and in the make signoff run all 13 chains shifted their full
+length.
 
 Power
 =====
@@ -705,7 +734,8 @@ other groups within 0.1 mW. The tile's own sign-off run gives the tile 28.0 mW a
 corner, with its own extraction, against 23.9 mW above. The kit's Liberty gives a flop's clock-pin
 power by the flop's state, and the two analyses weigh those states differently. Taken at the
 higher figures the block draws about 165 mW at the typical corner, and the chip should plan its
-supply for that.
+supply for that. The top's sign-off gives 165.4 mW there, with each tile at its own sign-off
+run's figure.
 
 Views
 =====
@@ -715,6 +745,12 @@ The routed top is handed over by ``make handoff LEVEL=puffin_dts``, once both le
 empties ``build/handoff/`` and fills it with the files below. ``manifest.txt`` lists each of them
 with its size and SHA-256, the commit it was built from (``git rev-parse HEAD``), whether the
 working tree was clean, and the layout folder of the top and the tile's views folder.
+
+The hand-off of the make signoff run names commit ``f80fdb4`` and a modified tree with two
+changed paths: ``runs/signoff.csv``, to which the sign-off adds its record, and
+``signoff/puffin_dts.toml``, whose feed points ``make feed-points`` wrote for the final layout.
+The same feed points are now committed. ``make check-views`` and ``make check-views-cases``
+passed on it.
 
 .. list-table::
    :header-rows: 1
@@ -849,7 +885,7 @@ layout at that corner:
 - A view holds a port's net as a pin capacitance, with the wire's delay inside its arcs. The edge
   that reaches the first cell inside can then differ from the layout's by up to the wire's delay,
   and a cell's delay moves by less than its input edge does, so the path moves by at most that
-  delay. The longest port wire is that of ``scan_out[1]``, 0.18 ns at the slow corner.
+  delay. The longest port wire is that of ``scan_out[2]``, 0.16 ns at the slow corner.
 - The 10 ps cover the view's interpolation in its tables and its reduction of each port's paths to
   one arc. We hold them to a fifth of the hold uncertainty of both clocks (0.05 ns), so that a
   view within the tolerance leaves most of the hold margin that the chip relies on.
