@@ -900,8 +900,8 @@ What rests on an estimate
 =========================
 
 The views' own estimates (scaled parasitics, the SRAMs' fast models at -55 C, the tile as its
-view) are listed in section Corners. No figure in these notes rests on a typical-only model,
-since the kit's cells, the SRAMs and the tile have Liberty at all three corners. Beyond the views:
+view) are listed in section Corners, which also notes that no view rests on a typical-only SRAM
+model. The kit's cells and the tile have Liberty at all three corners too. Beyond the views:
 
 - The power's activity is simulated for the top's own cells and the SRAMs, from the top bench's
   workload run on the final netlist. The tiles' activity comes from the tile bench's own workload
