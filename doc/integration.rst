@@ -11,9 +11,10 @@ Puffin-DTS specification, section Floorplan.
 Figures come from the make signoff run unless a sentence names another source, and each names
 the command or file that gave it. That run is ``make signoff LEVELS=puffin_dts`` of commit
 ``f80fdb4``, which went on from the tile of the make signoff run of commit ``1da1336`` and built
-the top afresh (run record ``top_14_antenna_and_port_buffers``). Its whole sign-off run of the
-top passed 30 checks and failed one, the record check, only because the row
-``puffin_dts:record`` of ``signoff/pending`` no longer has anything to cover. Setup closed with
+the top afresh (run records ``signoff_01_clean_checkout`` and
+``top_14_antenna_and_port_buffers``). Its whole sign-off run of the top passed 30 checks and
+failed one, the record check, only because the row ``puffin_dts:record`` of ``signoff/pending``,
+since removed, no longer had anything to cover. Setup closed with
 +0.666 ns at the slow corner and hold with +0.051 ns at the fast corner, and flat timing of the
 top with the routed tiles in place of their views (``make flat-timing``) with +0.632 ns and
 +0.058 ns.
