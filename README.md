@@ -43,7 +43,7 @@ record.
 | global-route overflow at the top | none | 102 tracks over the adjusted capacity on 78 edges (306 before), none short of tracks | `top_11`, `top_14` |
 | top clock tree | | 1,876 buffers, 2.44 ns latency, 0.28 ns skew (3,166, 3.50 ns and 0.59 ns before) | `top_09`, `signoff_01` |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | tile 100%, 100%, 29 of 30, 20 of 20; top 100%, 100%, 29 of 30, 17 of 20 | `signoff_01` |
-| CI | about 20 minutes | 14.4 minutes, 15 steps passed | trial of `85b31c1` |
+| CI | about 20 minutes | 12.2 minutes, 16 steps passed | trial of `f4f9b7e` |
 
 Closed: the specification, interface and review documents; the reference model; the RTL of both
 levels (frozen at `5fa726d`, with three groups of registers without function removed since, record
@@ -52,7 +52,7 @@ CI; the size by unit and the corrected planned size (specification, section Size
 the tile signed off from a clean checkout; the top's floorplan reworked for routing room (record
 `top_11_route_overflow`); the top's clock tree read by branch and rebuilt (record
 `top_09_clock_tree`); the hand-off views with their own check (record `top_10_handoff_views`),
-built by `make signoff`; CI in two lanes at 14.4 minutes; flat timing, scan shift, the four-state
+built by `make signoff`; CI in two lanes at 12.2 minutes; flat timing, scan shift, the four-state
 reset simulation, the floorplan targets, the tile stage table, the clock report, the size table
 and the view check as the project's own checks, all passing in the clean run.
 
@@ -84,9 +84,9 @@ simulation and equivalence tools, their versions and the step each runs are list
   the tile's function checks, the tile through placement with its floorplan targets, equivalence
   and early constraint checks, the four-state reset simulations, the top through placement with
   its floorplan targets, and three bad inputs that must fail (floorplan settings, the size table,
-  the clock report before a tree). A trial from a clean clone with an empty HOME, commit
-  `85b31c1`, passed its 15 steps in 861 s (14.4 minutes) while a sign-off run's DRC used four
-  cores beside it.
+  the clock report before a tree, the pin table). A trial from a clean clone with an empty HOME,
+  commit `f4f9b7e`, passed its 16 steps in 734 s (12.2 minutes); an earlier one, with a sign-off
+  run's DRC on four cores beside it, took 861 s.
 - `make handoff LEVEL=puffin_dts` collects what chip integration receives in `build/handoff/`, with
   a manifest, once both levels are built with `make finish views`. `make check-views LEVEL=puffin_dts`
   checks the abstract and the timing views against the layout, and `make check-views-cases` runs
@@ -101,6 +101,9 @@ simulation and equivalence tools, their versions and the step each runs are list
   in `build/`.
 - `make fanout-report` and `make clone-table` list high-fanout registers with their slack, placed
   and routed; `CLONE_REGISTERS=1` turns the register copies on.
+- `make pin-table` prints a routed level's pins by edge and its supply straps from the final DEF,
+  and `make power-report LEVEL=puffin_dts` the block's power at each corner on the workload's
+  activity, after the top's sign-off run.
 
 ## Documents
 
