@@ -60,3 +60,7 @@ The fixed top was rebuilt with the tile views of the clean run (build ``P``, 9 m
 Global route of this build ended 102 tracks over the adjusted capacity on 78 edges (117 after the
 first route), none short of tracks, against 51 in the build without any tile diode. Detailed
 routing ended with no violation.
+
+The stricter copy of the kit's antenna deck of ``top_11_route_overflow`` was run once more, on the
+merged GDS of the shipped top (the clean run's layout of ``f80fdb4``, tiles and SRAMs included).
+On 12 threads it took 42 minutes and reported no marker in any of its 31 rules.
