@@ -28,7 +28,7 @@ UNITS = {
         ("chi-square datapath / delay lines, sums, saturation", ["u_chi2"]),
         ("track registers (next, stage 0)", ["next_track", "next_loaded", "track_s0", "loaded_s0"]),
         ("vertex and side bits (stage 0 to 15)",
-         ["vertex_s0", "valid_s0", "first_s0", "position_s0",
+         ["vertex_s0", "vertex_s0_copy_x", "vertex_s0_copy_y", "valid_s0", "first_s0", "position_s0",
           "valid_stage", "first_stage", "last_stage", "loaded_stage"]),
         ("minimum (stage 16)", ["seen", "min_chi2", "min_update", "min_done"]),
         ("clock gates", ["u_pipe_gate", "u_track_gate", "u_load_gate"]),
