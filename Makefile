@@ -95,18 +95,38 @@ fanout-report:
 	$(LAYOUT_CMD) $(PROJECT_ROOT)/flow/common/fanout_report.tcl
 	head -40 $(BUILD)/fanout_report.txt
 
-# The copied registers of the routed level, with their loads and slack at Q
-# at the slow corner. Run with CLONE_TABLE_ODB and CLONE_TABLE_SPEF of a layout
-# without copies for the figures before.
+# REGISTER COPIES
+# The registers that the RTL copies, found by the copies' names, with the
+# loads and slack at Q of each original and copy at the slow corner, from the
+# routed level and its extraction. CLONE_BEFORE is the results folder of the
+# same level routed without the copies, whose originals give the figures
+# before. At the top, CLONE_BEFORE_TILE_VIEWS names the tile's views that
+# that build used. CLONE_TABLE_FORMAT=rst prints the table for a run record.
 CLONE_TABLE_ODB ?= $(RESULTS)/6_final.odb
 CLONE_TABLE_SPEF ?= $(RESULTS)/6_final.spef
+CLONE_TABLE_FORMAT ?= text
 CLONE_TABLE_FILE ?= $(BUILD)/clone_table.txt
+CLONE_BEFORE ?=
+CLONE_BEFORE_TILE_VIEWS ?=
+CLONE_BEFORE_SLOW_LIBS = $(if $(CLONE_BEFORE_TILE_VIEWS),$(filter-out $(TILE_SLOW_LIB),$(TIMING_SLOW_LIBS)) \
+  $(CLONE_BEFORE_TILE_VIEWS)/puffin_tile_slow.lib,$(TIMING_SLOW_LIBS))
+CLONE_BEFORE_FAST_LIBS = $(if $(CLONE_BEFORE_TILE_VIEWS),$(filter-out $(TILE_FAST_LIB),$(TIMING_FAST_LIBS)) \
+  $(CLONE_BEFORE_TILE_VIEWS)/puffin_tile_fast.lib,$(TIMING_FAST_LIBS))
 
 .PHONY: clone-table
 clone-table:
-	SDC_MODE=func ODB_FILE=$(CLONE_TABLE_ODB) SPEF_FILE=$(CLONE_TABLE_SPEF) REPORT_FILE=$(CLONE_TABLE_FILE) \
-	FANOUT_MIN_LEAVES=0 FANOUT_REGISTER_FILE=$(CLONE_REGISTER_FILE) \
+	$(if $(CLONE_BEFORE),,$(error clone-table needs CLONE_BEFORE, the results of a routed build without the copies))
+	SDC_MODE=func ODB_FILE=$(CLONE_TABLE_ODB) SPEF_FILE=$(CLONE_TABLE_SPEF) REPORT_FILE=$(BUILD)/clone_copies.txt \
+	FANOUT_MIN_LEAVES=0 FANOUT_COPIES=1 \
 	$(LAYOUT_CMD) $(PROJECT_ROOT)/flow/common/fanout_report.tcl
+	awk '/^worst setup slack/ { exit } NR > 1 && NF == 4 && $$4 == "-" { print $$1 }' \
+	  $(BUILD)/clone_copies.txt > $(BUILD)/clone_originals.txt
+	SDC_MODE=func ODB_FILE=$(CLONE_BEFORE)/6_final.odb SPEF_FILE=$(CLONE_BEFORE)/6_final.spef \
+	TIMING_SLOW_LIBS="$(CLONE_BEFORE_SLOW_LIBS)" TIMING_FAST_LIBS="$(CLONE_BEFORE_FAST_LIBS)" \
+	REPORT_FILE=$(BUILD)/clone_before.txt FANOUT_MIN_LEAVES=0 FANOUT_REGISTER_FILE=$(BUILD)/clone_originals.txt \
+	$(LAYOUT_CMD) $(PROJECT_ROOT)/flow/common/fanout_report.tcl
+	python3 scripts/clone_table.py --before $(BUILD)/clone_before.txt --after $(BUILD)/clone_copies.txt \
+	  --format $(CLONE_TABLE_FORMAT) > $(CLONE_TABLE_FILE)
 	cat $(CLONE_TABLE_FILE)
 
 # BLOCK VIEWS

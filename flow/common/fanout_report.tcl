@@ -65,6 +65,48 @@ proc leaf_count {net} {
 # reported, whatever their fanout.
 set minimum_leaves $::env(FANOUT_MIN_LEAVES)
 set listed {}
+
+# RTL REGISTER COPIES
+# With FANOUT_COPIES=1, only the RTL's register copies and their originals are
+# reported, and each copy names its original. A copy is named after its
+# original with _copy_ and a word for its loads, and keeps the original's
+# indices: vertex_s0_copy_x[32] is a copy of vertex_s0[32]. The original
+# stands in the copy's scope or in one that holds it, as a copy may have a
+# generate block of its own.
+set copies_only [expr {[info exists ::env(FANOUT_COPIES)] && $::env(FANOUT_COPIES) eq "1"}]
+set originals [dict create]
+if {$copies_only} {
+  set by_stem [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sg13g2_*df* [[$inst getMaster] getName]]} {
+      set plain [string map {"\\" ""} [$inst getName]]
+      dict set by_stem [regsub {\$.*$} $plain ""] $plain
+    }
+  }
+  dict for {stem plain} $by_stem {
+    if {[regexp {^(.*)_copy_[a-z]+((?:\[[0-9]+\])+)$} $stem -> base index]} {
+      set scopes [lrange [split $base .] 0 end-1]
+      set name [lindex [split $base .] end]
+      set original ""
+      for {set depth [llength $scopes]} {$depth >= 0 && $original eq ""} {incr depth -1} {
+        set candidate [join [concat [lrange $scopes 0 [expr {$depth - 1}]] [list $name]] .]$index
+        if {[dict exists $by_stem $candidate]} {
+          set original [dict get $by_stem $candidate]
+        }
+      }
+      if {$original eq ""} {
+        utl::error FLW 927 "fanout report: no original $base$index of the copy $plain"
+      }
+      dict set originals $plain $original
+    }
+  }
+  if {[dict size $originals] == 0} {
+    utl::error FLW 926 "fanout report: no register copy found"
+  }
+  set listed [lsort -unique [concat [dict keys $originals] [dict values $originals]]]
+  set minimum_leaves 0
+}
+
 if {[info exists ::env(FANOUT_REGISTER_FILE)] && $::env(FANOUT_REGISTER_FILE) ne ""} {
   set list_file [open $::env(FANOUT_REGISTER_FILE)]
   foreach line [split [read $list_file] "\n"] {
@@ -99,7 +141,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     continue
   }
   set pin [get_pins -of_objects [sta::find_instance [$inst getName]] -filter "name == Q"]
-  lappend rows [list [string map {"\\" ""} [$inst getName]] $leaves [get_property $pin slack_max]]
+  set plain [string map {"\\" ""} [$inst getName]]
+  set copy_of [expr {[dict exists $originals $plain] ? [dict get $originals $plain] : "-"}]
+  lappend rows [list $plain $leaves [get_property $pin slack_max] $copy_of]
 }
 
 set report [open $::env(REPORT_FILE) w]
@@ -109,10 +153,17 @@ foreach name $listed {
     utl::error FLW 925 "fanout report: no register $name"
   }
 }
-puts $report [format "%-70s %7s %10s" register leaves "Q slack"]
 set order [expr {$listed ne "" ? "-ascii -index 0" : "-real -index 2"}]
-foreach row [lsort {*}$order $rows] {
-  puts $report [format "%-70s %7d %10.3f" {*}$row]
+if {$copies_only} {
+  puts $report [format "%-70s %7s %10s  %s" register leaves "Q slack" "copy of"]
+  foreach row [lsort {*}$order $rows] {
+    puts $report [format "%-70s %7d %10.3f  %s" {*}$row]
+  }
+} else {
+  puts $report [format "%-70s %7s %10s" register leaves "Q slack"]
+  foreach row [lsort {*}$order $rows] {
+    puts $report [format "%-70s %7d %10.3f" {*}[lrange $row 0 2]]
+  }
 }
 puts $report [format "worst setup slack, slow: %.3f ns" [sta::worst_slack -max -corner slow]]
 close $report
