@@ -47,12 +47,12 @@ layers:
 
 The abstract blocks every layer from Metal1 to TopMetal1 over the whole block (section Views).
 
-Inside the block the four tiles stand in one column (x = 234.7 to 1,888.3 um, y = 287.3 to
+Inside the block the four tiles stand in one column (x = 275.0 to 1,928.6 um, y = 287.3 to
 1,685.9 um), with the two 512x64 track SRAMs in a row along the north edge and the 256x48 vertex
 SRAM in the south-west corner, the 512x16 track SRAM east of it. The column stands 87 um above the
 south macro row and 170 um below the north one, for the track SRAMs' buses (run record
 ``top_11_route_overflow``). The three 64x64 cut SRAMs stand upright in the east part, two of them
-against the east edge on either side of the candidate pins and the third 103 um east of the
+against the east edge on either side of the candidate pins and the third 63 um east of the
 column. The positions are those of the final DEF.
 
 Pins
@@ -476,8 +476,7 @@ than in the top of the make signoff run of commit ``1da1336`` (2.084 ns). We hav
 change.
 
 The tile's own stage margins are in the run record ``tile_03_stage_table``. The register copies
-that the specification, section Register copies, plans for the worst stages are off in this
-layout, as that section explains, and no figure here counts on them.
+of the specification, section Register copies, are in the RTL of both levels.
 
 The APB clock and software
 --------------------------

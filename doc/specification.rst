@@ -1874,10 +1874,11 @@ and branches covered, the tile has passed a whole sign-off run and the top has b
 From here an RTL change needs a reason from a report, a review or a failing test, and is recorded
 in ``runs/``.
 
-The removals of `Cells without function`_ came since, from the size table's review (record
-``top_12_unit_size``). They change no function, and the tile's netlist stays the same, but
-``puffin_chi2.sv`` is one of the tile's sources, so the tile needs a whole sign-off run on this
-RTL before the top's next one.
+Two changes came since, each with its reason from a report. The removals of `Cells without
+function`_ came from the size table's review (record ``top_12_unit_size``), and the register
+copies of section `Register copies`_ from placed timing (records ``tile_07_rtl_register_copies``
+and ``top_15_rtl_register_copies``). Neither changes a function: both benches pass unchanged and
+both levels prove equal to the RTL.
 
 The outline follows from the placed tile:
 
@@ -1929,8 +1930,9 @@ placement.
   held most of the global-route overflow (run record ``top_11_route_overflow``).
 - The three cut macros are rotated to stand upright in the east region. Two stand one above the
   other against the east edge with their pins facing west and the candidate pin band between them.
-  The third stands west of the cut and pair logic with its pins facing east, 103 um east of the
-  tile column, so that the tiles' results and the settings compared with them pass it there. No macro stands
+  The third stands west of the cut and pair logic with its pins facing east, 63 um east of the
+  tile column, so that the tiles' results and the settings compared with them pass it there. That
+  gap is kept free of cells over the column's height (run record ``top_16_route_overflow_2``). No macro stands
   between another macro's pin edge and the logic it serves (Puffin-DTS design review, row 10).
 - The feeder logic sits west of the tile column, next to the track and vertex pins. The cut, pair
   unit and sorter sit east of it, next to the candidate pins.
@@ -1981,21 +1983,55 @@ are bypassed.
 Register copies
 ===============
 
-High-fanout registers are to be copied from placed timing. ``make fanout-report`` lists each
-level's registers by their loads at the leaves of their buffer trees, with the placed slack at Q,
-and the clone step (``flow/common/clone_registers.tcl``) copies the registers of the level's list
-after the first global placement: it splits the loads in two groups by place, gives the copy its
-own copy of the buffer tree on the way to its group, and leaves the stitching of the chains to run
-after it. The lists hold the registers whose copy raised the routed slack at Q against a build
-without copies: in the tile the dz bit 0 of the stage-0 vertex register, the y reciprocal's
-correction products 3, 11 and 13 and the y shift-back amount (run record
-``tile_06_register_clones``), and in the top the loop phase, which selects the broadcast vertex
-and is the tag, and four registers of the pair unit's chi-square datapath (run record
-``top_13_register_clones``).
+High-fanout registers are copied from placed timing. ``make fanout-report`` lists each level's
+registers by their loads at the leaves of their buffer trees, with the placed slack at Q. The
+copies are written into the RTL: each copy is a register of its own with its original's source,
+clock gate and indices, named after it with ``_copy_`` and a word for its loads, and the RTL
+connects each group of loads to its copy. Synthesis keeps every register under its RTL name, so
+the netlist pairs with the RTL register by register and the equivalence checks need nothing
+special. A netlist clone step (``flow/common/clone_registers.tcl``) also exists, but no
+equivalence job related its copies to their originals (run records ``tile_06_register_clones``
+and ``top_13_register_clones``), so it stays off.
 
-The step is off in the shipped flow. The equivalence checker proves both placed levels without
-copies equal to the RTL, but found no relation between a copy and its original in any job it
-accepts, so a netlist with copies has no complete proof. The requirement is open.
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - register
+     - loads before (worst bit)
+     - loads after (original, copies)
+     - slack at Q before, after (ns)
+   * - tile
+     - dz, ``vertex_s0[47:32]``; copies ``vertex_s0_copy_x`` for the x products and
+       ``vertex_s0_copy_y`` for the y products, the original for the square
+     - 123
+     - 18, 54, 56
+     - +0.703, +0.995
+   * - tile
+     - y shift-back amount ``u_chi2.shift_y_s14``; the copy shifts the low 16 bits, the original
+       the saturation bits
+     - 72
+     - 5, 33
+     - +0.712, +1.335
+   * - top
+     - loop phase ``u_loop_control.phase``; the copy ``phase_copy_broadcast`` gives the broadcast
+       select and the tag, the original serves the slot engine and the pipeline enable
+     - 15
+     - 7 to 10 each
+     - +1.766, +2.034
+   * - top
+     - pair unit ``zs_pipe[12]``, split by axis as dz in the tile
+     - 122
+     - 19, 57, 57
+     - +0.949, +1.274
+
+The figures come from routed builds of each level with and without the copies at the slow corner
+(``make clone-table``, run records ``tile_07_rtl_register_copies`` and
+``top_15_rtl_register_copies``). The routed worst slack rose from +0.583 to +0.656 ns in the tile
+and from +0.682 to +0.737 ns in the top. The reciprocals' correction products, whose loads are
+bits of a multiplier operand and could be split only by splitting the array, the slot flag
+(11 loads, 2.3 ns to spare) and a copy of the pair unit's shift-back amount, which lost slack on
+its worst bit, were studied and left alone.
 
 Verification and sign-off
 =========================
@@ -2094,5 +2130,5 @@ The project's own scripts cover what the sign-off does not measure:
   delay from the routed database at the slow corner,
 - utilization, channel widths, aspect ratio, pin sides, macro orientation and routing layers.
 
-High-fanout registers cloned from placed timing are listed in the run records with their fanout
-and slack before and after.
+High-fanout registers copied from placed timing are listed in section `Register copies`_ with
+their fanout and slack before and after.

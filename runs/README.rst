@@ -251,3 +251,40 @@ corner (hold), in func mode unless the row says otherwise.
      - top 102 tracks over the adjusted capacity, none short of tracks
      - 0 router violations, DRC clean at both levels
      - tile 340,062, top 1,166,619 (own cells)
+   * - ``tile_07_rtl_register_copies``
+     - tile
+     - detailed route, RTL with and without the register copies
+     - +0.583 without, +0.656 with (flow's extraction)
+     - 0
+     - +0.043 without, +0.029 with (flow's report)
+     - n/a
+     - 0 router violations
+     - n/a
+   * - ``top_15_rtl_register_copies``
+     - top
+     - detailed route, RTL with and without the register copies
+     - +0.682 without, +0.737 with (flow's extraction)
+     - 0
+     - +0.056 without, +0.033 with (flow's report)
+     - n/a
+     - 0 router violations
+     - n/a
+   * - ``tile_08_input_diodes``
+     - tile
+     - detailed route with a diode at every input, sign-off checks by --only
+     - +0.492
+     - 0
+     - +0.064
+     - n/a
+     - 0 router violations; LVS passed
+     - 341,540
+   * - ``top_16_route_overflow_2``
+     - top
+     - global route for seven changes; the kept one routed, hold repaired after routing, sign-off
+       checks by --only
+     - +0.700
+     - 0
+     - +0.090
+     - 21 tracks over the adjusted capacity on 21 edges (102 before), none short of tracks
+     - 0 router violations
+     - 1,173,000

@@ -77,6 +77,19 @@ pin_table_bad_case() {
   grep -q "^pin_table: rst_n touches 0 die edges" "$report"
 }
 
+# The clone table must refuse a copy whose original is missing.
+clone_table_bad_case() {
+  local report=$OUT/clone_table_bad_case.txt
+  if python3 scripts/clone_table.py --before tests/cases/clone_table_no_original_before.txt \
+    --after tests/cases/clone_table_no_original_after.txt > "$report" 2>&1; then
+    cat "$report"
+    echo "the clone table took a copy without its original"
+    return 1
+  fi
+  cat "$report"
+  grep -q "^clone_table: the original .* is not in" "$report"
+}
+
 top_function_lane() {
   step top_function signoff run signoff/puffin_dts.toml --only lock,design,bench,coverage,mutants -j "$FUNCTION_THREADS" --out "$OUT/top_function"
 }
@@ -87,6 +100,7 @@ main_lane() {
 
   step size_table_bad_case size_table_bad_case
   step pin_table_bad_case pin_table_bad_case
+  step clone_table_bad_case clone_table_bad_case
 
   # TILE THROUGH PLACEMENT
   step tile_place make def LEVEL=puffin_tile NUM_CORES="$THREADS"
@@ -120,7 +134,7 @@ cat "$OUT/lane_main.txt" "$OUT/lane_function.txt"
 
 # SUMMARY
 # Every step writes its status, so a step that never ran counts as failed.
-expected="tile_function size_table_bad_case pin_table_bad_case top_function tile_place tile_floorplan_targets tile_equivalence reset_x tile_early
+expected="tile_function size_table_bad_case pin_table_bad_case clone_table_bad_case top_function tile_place tile_floorplan_targets tile_equivalence reset_x tile_early
   tile_views top_synth top_early top_place top_floorplan_targets floorplan_bad_case clock_report_bad_case"
 passed=0
 failed=0
