@@ -110,7 +110,8 @@ follows the fixed plan. Each row has a test or run in the project.
      - Two stand upright against the east edge facing west, with the candidate pins between
        them. The third stands west of the cut and pair logic, facing east.
      - floorplan target check script in CI (macro orientation and pin sides), first top placement,
-       the channels and gap of run record ``top_11_route_overflow``
+       the channels and gap of run records ``top_11_route_overflow`` and
+       ``top_16_route_overflow_2``
    * - 11
      - Rotated macros get no supply connection. Their Metal4 supply pins then run east to west,
        parallel to the horizontal Metal5 straps, and no strap crosses them.
@@ -134,7 +135,8 @@ follows the fixed plan. Each row has a test or run in the project.
      - Figures corrected. Address and data are padded, and the enables are kept short.
      - sign-off slack at the slow and fast corners in both modes, both levels' whole runs (run
        record ``signoff_01_clean_checkout``), with the hold margin into the SRAMs of run record
-       ``top_11_route_overflow``
+       ``top_11_route_overflow`` and the hold repair after routing of run record
+       ``top_16_route_overflow_2``
    * - 14
      - Eight-bit event numbers wrap within the vertex lead. One chip's accept numbers step by 12,
        so an 8-bit older or newer compare is right only up to 10 events apart. After a core reset

@@ -280,11 +280,11 @@ corner (hold), in func mode unless the row says otherwise.
      - 341,540
    * - ``top_16_route_overflow_2``
      - top
-     - global route for seven changes; the kept one routed, hold repaired after routing, sign-off
-       checks by --only
-     - +0.700
+     - global route for nine builds; two routed with the hold repair after routing and judged by
+       sign-off checks by --only (``F`` without, ``I`` with the register copies)
+     - ``F`` +0.700, ``I`` +0.679
      - 0
-     - +0.090
-     - 21 tracks over the adjusted capacity on 21 edges (102 before), none short of tracks
+     - ``F`` +0.090, ``I`` +0.093
+     - ``F`` 21 tracks on 21 edges, ``I`` 52 on 47 (102 before), none short of tracks
      - 0 router violations
-     - 1,173,000
+     - ``F`` 1,173,000, ``I`` 1,186,800

@@ -155,6 +155,50 @@ with the kit's extraction rules, repairs hold on those parasitics with a margin 
 On run ``F`` it added 249 hold buffers, routed 257 nets again, and detailed routing ended with no
 violation after three passes. The flow's worst hold moved from -0.04 to +0.09 ns.
 
+With the register copies
+------------------------
+
+The RTL's register copies (``tile_07_rtl_register_copies``, ``top_15_rtl_register_copies``) came
+in after run ``F``. The dz copies raise the tile's clock insertion, as its views give it, from
+1.21 to 1.33 ns at the slow corner and from 0.50 to 0.55 ns at the fast one, and the hold that the
+tile's inputs need rises by 46 ps on average. In the top, hold repair at the tile inputs then put
+about 630 more hold buffers into the copy regions (1,416 west of the tiles against 782 in ``F``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change from ``F``
+     - overflow, first and final (tracks / edges)
+     - hold buffers (tree, global route, after routing)
+   * - ``H``
+     - the register copies
+     - 38 / 36, 319 / 191
+     - 894, 1,564, 406
+   * - ``I``
+     - and the kit's hold margin of 0.05 ns at global route in place of 0.1
+     - 5 / 5, 52 / 47
+     - 872, 1,843, 516
+
+The margin of 0.1 ns stood for the SRAMs, which the step after routing now covers. The two runs
+show how much the overflow after the repairs moves from build to build at the same hold load, so
+run ``I`` is not read as the margin's gain. Run ``I`` is the layout that the next ``make signoff``
+builds. Its checks by ``--only``:
+
+.. code-block:: text
+
+   PASS  placement    3 of 3 items passed, 40 s
+   PASS  antenna      1 of 1 items passed, 109 s
+   PASS  electrical   19 of 19 items passed, 316 s
+   PASS  slack        45 of 45 items passed, 318 s
+   PASS  routing      6 of 6 items passed, 635 s
+   PASS  clocks       16 of 16 items passed, 651 s
+   figures: ... setup_slack_ns=0.67881 hold_slack_ns=0.093038
+
+The hold buffers at the tile inputs are now the largest load on the copy regions. The next step
+is to clock the input copies later by the tiles' insertion, so that the tile inputs need little
+hold repair, rather than to pad 752 inputs one by one.
+
 Result
 ------
 
@@ -191,8 +235,9 @@ tile views of ``tile_08_input_diodes``:
      - +0.090
 
 The overflow target of zero is still not met. This is the third attempt at it after
-``top_11_route_overflow`` (floorplan) and ``top_14_antenna_and_port_buffers`` (diode rule). What is
-left is one track on each of 21 edges, on Metal2, where the 180-bit hand-out and broadcast buses
-cross from one copy region to the next beside the tile pins, and detailed routing has no violation
-there. Taking it further would need the buses off Metal2 in the copy regions or the copies spread
+``top_11_route_overflow`` (floorplan) and ``top_14_antenna_and_port_buffers`` (diode rule). Its
+best figure is run ``F``, one track on each of 21 edges, on Metal2, where the 180-bit hand-out and
+broadcast buses cross from one copy region to the next beside the tile pins. The shipped layout is
+run ``I`` with the register copies, 52 tracks on 47 edges in the same places, and detailed routing
+has no violation in either. Taking it further would need the buses off Metal2 in the copy regions or the copies spread
 over more of the tile's height, which moves the tile's pins.

@@ -83,8 +83,8 @@ simulation and equivalence tools, their versions and the step each runs are list
   side by side: the top's function checks with coverage and mutants at 8 threads, and at 4 threads
   the tile's function checks, the tile through placement with its floorplan targets, equivalence
   and early constraint checks, the four-state reset simulations, the top through placement with
-  its floorplan targets, and three bad inputs that must fail (floorplan settings, the size table,
-  the clock report before a tree, the pin table). A trial from a clean clone with an empty HOME,
+  its floorplan targets, and bad inputs that must fail (floorplan settings, the size table, the
+  clock report before a tree, the pin table, the clone table). A trial from a clean clone with an empty HOME,
   commit `f4f9b7e`, passed its 16 steps in 734 s (12.2 minutes); an earlier one, with a sign-off
   run's DRC on four cores beside it, took 861 s.
 - `make handoff LEVEL=puffin_dts` collects what chip integration receives in `build/handoff/`, with
@@ -99,8 +99,9 @@ simulation and equivalence tools, their versions and the step each runs are list
   tile first, the project's own checks, the hand-off and its view check
   (`scripts/signoff_all.sh`). `LEVELS=puffin_dts` goes on from the top when the tile's results are
   in `build/`.
-- `make fanout-report` and `make clone-table` list high-fanout registers with their slack, placed
-  and routed; `CLONE_REGISTERS=1` turns the register copies on.
+- `make fanout-report` lists high-fanout registers with their loads and slack on the placed level,
+  and `make clone-table CLONE_BEFORE=<results of a build without copies>` the RTL's register
+  copies against their originals on the routed level.
 - `make pin-table` prints a routed level's pins by edge and its supply straps from the final DEF,
   and `make power-report LEVEL=puffin_dts` the block's power at each corner on the workload's
   activity, after the top's sign-off run.
