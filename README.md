@@ -15,57 +15,62 @@ The picture is the finished top of the clean sign-off run below, drawn by
 
 ## Status
 
-**Not signed off.** `make signoff` from a clean checkout (record `signoff_01_clean_checkout`)
-signed off the tile at commit `1da1336` (SIGNOFF PASS, figures in `runs/signoff.csv`). The top
-failed antenna at two tile inputs and lacked one port buffer there; both were fixed at `f80fdb4`
-(record `top_14_antenna_and_port_buffers`), and the top's part run again from the same checkout.
-That whole run passed all 30 checks of the design, DRC and LVS included, but ended SIGNOFF FAIL on
-the record check alone: `signoff/pending` still held the row for the missing figures, which the
-run then wrote. The row is gone and the pending list is empty; the next whole run of the top, with
-nothing else changed, gives the verdict. Every project script of that run passed. The figures
-below come from these runs of `1da1336` (tile) and `f80fdb4` (top) unless the row names another
-record.
+**Signed off at commit `b4babb2`.** `make signoff` from a clean checkout of `b4babb2` (record
+`signoff_02_clean_checkout`) rebuilt both levels to GDS and gave SIGNOFF PASS at the tile and at
+the top, and every project script of the run passed. The figures below come from that run unless
+the row names another record.
+
+The main line has moved on since and has no whole sign-off run of its own yet. The tile has a diode at every input (record `tile_08_input_diodes`);
+the top's copy regions, cut gap and west side were reworked for routing, and hold is repaired
+again after detailed routing (record `top_16_route_overflow_2`); the high-fanout registers are
+copied in the RTL of both levels (records `tile_07_rtl_register_copies`,
+`top_15_rtl_register_copies`). Each of these passed the sign-off checks that it touches in runs by
+`--only`, and CI passed on them (17 steps, 12.6 minutes).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup at slow corner with 5% OCV | 8.316 ns, slack >= 0 | tile +0.509 ns, top +0.666 ns, flat +0.632 ns | `signoff_01` |
-| hold at fast corner | slack >= 0 | tile +0.041 ns, top +0.051 ns, flat +0.058 ns | `signoff_01` |
-| APB clock | 20 ns, asynchronous | met in the top's sign-off timing, crossings listed and checked | `signoff_01` |
-| scan shift | 25 MHz (40 ns) | met in the sign-off shift mode at both levels; 13 chains shift their full length | `signoff_01` |
+| core clock, setup at slow corner with 5% OCV | 8.316 ns, slack >= 0 | tile +0.509 ns, top +0.666 ns, flat +0.632 ns | `signoff_02` |
+| hold at fast corner | slack >= 0 | tile +0.041 ns, top +0.051 ns, flat +0.058 ns | `signoff_02` |
+| APB clock | 20 ns, asynchronous | met in the top's sign-off timing, crossings listed and checked | `signoff_02` |
+| scan shift | 25 MHz (40 ns) | met in the sign-off shift mode at both levels; 13 chains shift their full length | `signoff_02` |
 | tile latency | fixed, at most 18 cycles | 16, cycle-exact against the model | tile bench `+test=latency` |
 | throughput | at most 1,442 cycles an event | 1,020 cycles an event | top bench `+test=workload` |
-| placed cells | about 88,000 (first estimate); corrected plan 142,648 | 142,985 at NUM_TILES = 4 (tile 22,141, top's own 54,421, without the 11 macros) | `top_12`, `signoff_01` |
-| tile utilization | 62% placed, before the tree | 61.85% (63.6% routed) | `signoff_01` |
-| outline | near 1.2:1 | 2,470 x 2,060 um, 5.09 mm2, 1.199:1 | `signoff_01` |
-| channels between tiles | at most 40 um | 22.68 um | `signoff_01` |
-| static IR drop | 1% in the tile, 2% in the top | tile 0.14%; top 0.12% at sign-off's sources, 0.78% VDD and 1.50% VSS at the chip grid's feed points | `signoff_01` |
-| routing layers | tile Metal1 to Metal5, top to TopMetal1 | tile Metal2 to Metal5; top to TopMetal1, TopMetal2 unused | `signoff_01` |
-| global-route overflow at the top | none | 102 tracks over the adjusted capacity on 78 edges (306 before), none short of tracks | `top_11`, `top_14` |
-| top clock tree | | 1,876 buffers, 2.44 ns latency, 0.28 ns skew (3,166, 3.50 ns and 0.59 ns before) | `top_09`, `signoff_01` |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | tile 100%, 100%, 29 of 30, 20 of 20; top 100%, 100%, 29 of 30, 17 of 20 | `signoff_01` |
-| CI | about 20 minutes | 12.2 minutes, 16 steps passed | trial of `f4f9b7e` |
+| placed cells | about 88,000 (first estimate); corrected plan 142,648 | 142,985 at NUM_TILES = 4 (tile 22,141, top's own 54,421, without the 11 macros) | `top_12`, `signoff_02` |
+| tile utilization | 62% placed, before the tree | 61.85% (63.6% routed) | `signoff_02` |
+| outline | near 1.2:1 | 2,470 x 2,060 um, 5.09 mm2, 1.199:1 | `signoff_02` |
+| channels between tiles | at most 40 um | 22.68 um | `signoff_02` |
+| static IR drop | 1% in the tile, 2% in the top | tile 0.14%; top 0.12% at sign-off's sources, 0.78% VDD and 1.50% VSS at the chip grid's feed points | `signoff_02` |
+| routing layers | tile Metal1 to Metal5, top to TopMetal1 | tile Metal2 to Metal5; top to TopMetal1, TopMetal2 unused | `signoff_02` |
+| global-route overflow at the top | none | 102 tracks over the adjusted capacity on 78 edges (306 before), none short of tracks; 52 on 47 edges on the main line, 21 at best | `top_11`, `top_14`, `top_16` |
+| high-fanout registers copied | from placed timing, with fanout and slack | none in `b4babb2`; on the main line dz and the y shift amount in the tile, the loop phase and the pair unit's zs in the top, routed WNS +0.583 to +0.656 ns (tile) and +0.682 to +0.737 ns (top) | `tile_07`, `top_15` |
+| top clock tree | | 1,876 buffers, 2.44 ns latency, 0.28 ns skew (3,166, 3.50 ns and 0.59 ns before) | `top_09`, `signoff_02` |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | tile 100%, 100%, 29 of 30, 20 of 20; top 100%, 100%, 29 of 30, 17 of 20 | `signoff_02` |
+| CI | about 20 minutes | 12.6 minutes, 17 steps passed | trial of `d09ec49` |
 
 Closed: the specification, interface and review documents; the reference model; the RTL of both
-levels (frozen at `5fa726d`, with three groups of registers without function removed since, record
-`top_12_unit_size`); both benches, with a long-stall run (`+test=stalls`), coverage and mutants in
-CI; the size by unit and the corrected planned size (specification, section Size and NUM_TILES);
-the tile signed off from a clean checkout; the top's floorplan reworked for routing room (record
-`top_11_route_overflow`); the top's clock tree read by branch and rebuilt (record
+levels (frozen at `5fa726d`, with three groups of registers without function removed since and
+the register copies added, records `top_12_unit_size`, `tile_07_rtl_register_copies` and
+`top_15_rtl_register_copies`); both benches, with a long-stall run (`+test=stalls`), coverage and
+mutants in CI; the size by unit and the corrected planned size (specification, section Size and
+NUM_TILES); both levels signed off by one `make signoff` from a clean checkout (`b4babb2`); the
+top's floorplan reworked for routing room (records `top_11_route_overflow`,
+`top_16_route_overflow_2`); the top's clock tree read by branch and rebuilt (record
 `top_09_clock_tree`); the hand-off views with their own check (record `top_10_handoff_views`),
-built by `make signoff`; CI in two lanes at 12.2 minutes; flat timing, scan shift, the four-state
+built by `make signoff`; CI in two lanes at 12.6 minutes; flat timing, scan shift, the four-state
 reset simulation, the floorplan targets, the tile stage table, the clock report, the size table
 and the view check as the project's own checks, all passing in the clean run.
 
 Open:
-- The top's verdict: one more whole run of the top, and one `make signoff` that passes both levels
-  in a single run from a clean checkout.
-- Global-route overflow at the top: 102 tracks over the adjusted capacity, none short of tracks,
-  detailed routing clean (records `top_11_route_overflow`, `top_14_antenna_and_port_buffers`).
-- Register copies: the clone step and each level's list exist, but no equivalence job proves a
-  netlist with copies, so the step is off (records `tile_06_register_clones`,
-  `top_13_register_clones`).
+- A `make signoff` of the main line, which carries the register copies and the routing work into a
+  signed-off layout.
+- Global-route overflow at the top: not zero after three attempts (records
+  `top_11_route_overflow`, `top_14_antenna_and_port_buffers`, `top_16_route_overflow_2`). The main
+  line ends at 52 tracks over the adjusted capacity on 47 edges, one or two tracks each and none
+  short of tracks, mostly where the hand-out and broadcast buses cross between the tiles' copy
+  regions; detailed routing is clean. The named next step is to clock the input copies later by
+  the tiles' clock insertion, which would remove most of the 1,400 hold buffers in those regions.
 - The size against the first estimate of about 88,000: the corrected plan of 142,648 stands.
-- Release 1.0 waits for the above.
+- Release 1.0 waits for the main line's `make signoff`.
 
 ## Using it
 
