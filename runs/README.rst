@@ -288,3 +288,13 @@ corner (hold), in func mode unless the row says otherwise.
      - ``F`` 21 tracks on 21 edges, ``I`` 52 on 47 (102 before), none short of tracks
      - 0 router violations
      - ``F`` 1,173,000, ``I`` 1,186,800
+   * - ``signoff_02_clean_checkout``
+     - both
+     - make signoff from a clean checkout of ``b4babb2``: SIGNOFF PASS at the tile and the top,
+       18 own steps passed
+     - tile +0.509, top +0.666, flat +0.632
+     - 0
+     - tile +0.041, top +0.051, flat +0.058
+     - top 102 tracks over the adjusted capacity, none short of tracks
+     - 0 router violations, DRC clean at both levels
+     - tile 340,062, top 1,166,619 (own cells)
