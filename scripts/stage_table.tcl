@@ -5,8 +5,11 @@
 # feed, and its product to the next one. The reciprocal counts its own stages
 # R1 to R6 from its input, which is the stage-6 variance. The next-track
 # register is loaded from the port ahead of stage 0 and has a row of its own.
+# A register copy for fanout stands in its original's stage.
 set stage_rules {
   {^next_(track|loaded)(\[|\$|$)}                       {load}
+  {^vertex_s0_copy_[xy](\[|\$|$)}                       {0}
+  {^u_chi2\.g_shift_copy\.shift_y_s14_copy_low(\[|\$|$)} {14}
   {^(valid|first|last|loaded)_stage\[(\d+)\]}           {index 2}
   {^(seen|min_chi2|min_update|min_done)(\[|\$|$)}       {16}
   {^u_chi2\.chi2(\[|\$|$)}                              {15}
