@@ -160,9 +160,12 @@ With the register copies
 
 The RTL's register copies (``tile_07_rtl_register_copies``, ``top_15_rtl_register_copies``) came
 in after run ``F``. The dz copies raise the tile's clock insertion, as its views give it, from
-1.21 to 1.33 ns at the slow corner and from 0.50 to 0.55 ns at the fast one, and the hold that the
-tile's inputs need rises by 46 ps on average. In the top, hold repair at the tile inputs then put
-about 630 more hold buffers into the copy regions (1,416 west of the tiles against 782 in ``F``).
+1.21 to 1.33 ns at the slow corner and from 0.50 to 0.55 ns at the fast one, so the top's tree,
+which balances the tile pins against that insertion, comes out differently. In the builds with
+copies the hold buffers west of the tiles rose from 782 to 1,416. Followed down each chain of
+hold buffers to the pin it ends on, the rise is at the feeders' intake registers behind the track
+and vertex input ports (459 chains against 143) and at scan inputs (+150), whose hold budget
+counts from the mean clock arrival, and not at the tile pins (46 chains end there).
 
 .. list-table::
    :header-rows: 1
@@ -195,9 +198,10 @@ builds. Its checks by ``--only``:
    PASS  clocks       16 of 16 items passed, 651 s
    figures: ... setup_slack_ns=0.67881 hold_slack_ns=0.093038
 
-The hold buffers at the tile inputs are now the largest load on the copy regions. The next step
-is to clock the input copies later by the tiles' insertion, so that the tile inputs need little
-hold repair, rather than to pad 752 inputs one by one.
+The hold buffers at the input ports' intake registers are now the largest added load west of the
+tiles. The next step is to clock those intake registers no later than the mean arrival, against
+which the port budgets count, so that the inputs need little hold repair, and to read the skew of
+the top's tree at the intakes build by build.
 
 Result
 ------

@@ -67,8 +67,9 @@ Open:
   `top_11_route_overflow`, `top_14_antenna_and_port_buffers`, `top_16_route_overflow_2`). The main
   line ends at 52 tracks over the adjusted capacity on 47 edges, one or two tracks each and none
   short of tracks, mostly where the hand-out and broadcast buses cross between the tiles' copy
-  regions; detailed routing is clean. The named next step is to clock the input copies later by
-  the tiles' clock insertion, which would remove most of the 1,400 hold buffers in those regions.
+  regions; detailed routing is clean. The named next step is to clock the feeders' intake
+  registers no later than the mean clock arrival, against which the input ports' hold budgets
+  count, since most of the 1,400 hold buffers west of the tiles end there.
 - The size against the first estimate of about 88,000: the corrected plan of 142,648 stands.
 - Release 1.0 waits for the main line's `make signoff`.
 
