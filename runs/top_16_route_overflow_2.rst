@@ -164,8 +164,9 @@ in after run ``F``. The dz copies raise the tile's clock insertion, as its views
 which balances the tile pins against that insertion, comes out differently. In the builds with
 copies the hold buffers west of the tiles rose from 782 to 1,416. Followed down each chain of
 hold buffers to the pin it ends on, the rise is at the feeders' intake registers behind the track
-and vertex input ports (459 chains against 143) and at scan inputs (+150), whose hold budget
-counts from the mean clock arrival, and not at the tile pins (46 chains end there).
+and vertex input ports (459 chains against 143), whose hold budget counts from the mean clock
+arrival, and at the scan inputs of flops (about 140 more), and not at the tile pins (46 chains end
+there).
 
 .. list-table::
    :header-rows: 1
