@@ -298,3 +298,13 @@ corner (hold), in func mode unless the row says otherwise.
      - top 102 tracks over the adjusted capacity, none short of tracks
      - 0 router violations, DRC clean at both levels
      - tile 340,062, top 1,166,619 (own cells)
+   * - ``top_17_route_overflow_3``
+     - top
+     - global route for five builds with narrower supply via stacks; ``J`` routed and judged by
+       sign-off checks by --only, IR included
+     - ``J`` +0.398
+     - 0
+     - ``J`` +0.101
+     - ``J`` 4 tracks on 4 edges (52 on 47 before), none short of tracks
+     - 0 router violations
+     - ``J`` 1,176,700
