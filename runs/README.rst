@@ -308,3 +308,13 @@ corner (hold), in func mode unless the row says otherwise.
      - ``J`` 4 tracks on 4 edges (52 on 47 before), none short of tracks
      - 0 router violations
      - ``J`` 1,176,700
+   * - ``signoff_03_clean_checkout``
+     - both
+     - make signoff from a clean checkout of ``e84aa6b`` (release 1.0): SIGNOFF PASS at the tile
+       and the top, 18 steps passed
+     - tile +0.587, top +0.398, flat +0.397
+     - 0
+     - tile +0.056, top +0.101, flat +0.101
+     - top 4 tracks over the adjusted capacity on 4 edges, none short of tracks
+     - 0 router violations, DRC clean at both levels
+     - tile 345,266, top 1,176,700 (own cells)

@@ -1,29 +1,29 @@
 name,figure,value
 puffin_dts,bench_event_cycles,1020
 puffin_dts,bench_stall_cycles,552
-puffin_dts,cell_area_um2,1.16662e+06
+puffin_dts,cell_area_um2,1.1767e+06
 puffin_dts,core_area_um2,4.99054e+06
 puffin_dts,die_area_um2,5.0882e+06
 puffin_dts,excepted_endpoints,2962
 puffin_dts,exceptions,10
-puffin_dts,hold_slack_ns,0.051102
+puffin_dts,hold_slack_ns,0.101243
 puffin_dts,max_delays_ns,68.316
 puffin_dts,period_ns,8.316
-puffin_dts,power_mw,165.41
-puffin_dts,setup_slack_ns,0.665854
-puffin_dts,synth_cells,46701
-puffin_dts,timed_endpoints,49208
-puffin_dts,wire_length_um,3.82296e+06
+puffin_dts,power_mw,168.741
+puffin_dts,setup_slack_ns,0.397866
+puffin_dts,synth_cells,46802
+puffin_dts,timed_endpoints,49356
+puffin_dts,wire_length_um,3.7702e+06
 puffin_tile,bench_tile_latency,16
-puffin_tile,cell_area_um2,340062
+puffin_tile,cell_area_um2,345266
 puffin_tile,core_area_um2,534432
 puffin_tile,die_area_um2,550054
 puffin_tile,excepted_endpoints,0
 puffin_tile,exceptions,2
-puffin_tile,hold_slack_ns,0.040865
+puffin_tile,hold_slack_ns,0.056146
 puffin_tile,period_ns,8.316
-puffin_tile,power_mw,27.9936
-puffin_tile,setup_slack_ns,0.50852
-puffin_tile,synth_cells,20880
-puffin_tile,timed_endpoints,9296
-puffin_tile,wire_length_um,672997
+puffin_tile,power_mw,28.6287
+puffin_tile,setup_slack_ns,0.586564
+puffin_tile,synth_cells,20936
+puffin_tile,timed_endpoints,9440
+puffin_tile,wire_length_um,684060
