@@ -102,7 +102,7 @@ follows the fixed plan. Each row has a test or run in the project.
      - serious
      - 62% is measured on the placed tile with scan flops, clock gates and placement repair in.
      - floorplan target check script in CI and in ``make signoff``, die outline set at RTL freeze,
-       run record ``signoff_01_clean_checkout``
+       run record ``signoff_03_clean_checkout``
    * - 10
      - The cut macros do not fit as drawn. Three upright 64x64 macros stacked need 2,353 um of a
        1,900 um die, and side by side the middle one's pins face its neighbour's back.
@@ -110,15 +110,15 @@ follows the fixed plan. Each row has a test or run in the project.
      - Two stand upright against the east edge facing west, with the candidate pins between
        them. The third stands west of the cut and pair logic, facing east.
      - floorplan target check script in CI (macro orientation and pin sides), first top placement,
-       the channels and gap of run records ``top_11_route_overflow`` and
-       ``top_16_route_overflow_2``
+       the channels and gap of run records ``top_11_route_overflow``,
+       ``top_16_route_overflow_2`` and ``top_17_route_overflow_3``
    * - 11
      - Rotated macros get no supply connection. Their Metal4 supply pins then run east to west,
        parallel to the horizontal Metal5 straps, and no strap crosses them.
      - serious
      - The rotated macros are reached from TopMetal1 straps by stacked vias.
      - CI's check for unconnected supplies, sign-off grid and ir checks of the top's whole run
-       (run record ``signoff_01_clean_checkout``)
+       (run record ``signoff_03_clean_checkout``)
    * - 12
      - ``NUM_TILES`` is chosen from synthesized rather than placed cells. Clock buffers, SRAM hold
        pads and repair add about 10% at placement, which can turn the choice from four tiles to
@@ -134,7 +134,7 @@ follows the fixed plan. Each row has a test or run in the project.
      - minor
      - Figures corrected. Address and data are padded, and the enables are kept short.
      - sign-off slack at the slow and fast corners in both modes, both levels' whole runs (run
-       record ``signoff_01_clean_checkout``), with the hold margin into the SRAMs of run record
+       record ``signoff_03_clean_checkout``), with the hold margin into the SRAMs of run record
        ``top_11_route_overflow`` and the hold repair after routing of run record
        ``top_16_route_overflow_2``
    * - 14

@@ -8,16 +8,12 @@ leaves TopMetal2 to the chip grid. These notes give what the chip needs to place
 reset and test it. The behaviour at the ports is in Puffin-DTS interface, and the floorplan in
 Puffin-DTS specification, section Floorplan.
 
-Figures come from the make signoff run unless a sentence names another source, and each names
-the command or file that gave it. That run is ``make signoff LEVELS=puffin_dts`` of commit
-``f80fdb4``, which went on from the tile of the make signoff run of commit ``1da1336`` and built
-the top afresh (run records ``signoff_01_clean_checkout`` and
-``top_14_antenna_and_port_buffers``). Its whole sign-off run of the top passed 30 checks and
-failed one, the record check, only because the row ``puffin_dts:record`` of ``signoff/pending``,
-since removed, no longer had anything to cover. Setup closed with
-+0.666 ns at the slow corner and hold with +0.051 ns at the fast corner, and flat timing of the
-top with the routed tiles in place of their views (``make flat-timing``) with +0.632 ns and
-+0.058 ns.
+Figures come from the make signoff run of release 1.0 unless a sentence names another source,
+and each names the command or file that gave it. That run is ``make signoff`` from a clean
+checkout of commit ``e84aa6b``, which rebuilt both levels to GDS and gave SIGNOFF PASS at the tile
+and at the top (run record ``signoff_03_clean_checkout``). Setup closed with +0.398 ns at the slow
+corner and hold with +0.101 ns at the fast corner, and flat timing of the top with the routed
+tiles in place of their views (``make flat-timing``) with +0.397 ns and +0.101 ns.
 
 Outline and layers
 ==================
@@ -333,11 +329,14 @@ y = 25 + 100 k um and VSS straps at y = 75 + 100 k um, and every crossing with a
 net counts as a feed point. ``make feed-points`` (``scripts/feed_points.tcl``) writes these points
 as the sign-off's power sources, 903 for VDD and 840 for VSS on the final layout.
 
+The block's own Metal1 rails reach its TopMetal1 straps through via stacks two cuts wide in every
+row (Puffin-DTS specification, section Power).
+
 The specification allows a static drop of 3% per rail, 1% inside the tile and 2% in the top
 (24 mV at 1.2 V), because the two levels add. The drop of the chip grid itself, from the bumps to
 the TopMetal2 straps, is the chip's own and is not counted here. We chose the pitch from the top's
 share. ``make feed-points`` works at the slow corner with the flow's own power analysis, its
-default activity and each tile at its own routed run's 88.3 mW, 590 mW in all. On the final
+default activity and each tile at its own routed run's 89.5 mW, 598 mW in all. On the final
 layout it gives:
 
 .. list-table::
@@ -349,31 +348,32 @@ layout it gives:
      - worst VSS drop
    * - 100 um
      - 903, 840
-     - 9.40 mV (0.78%)
-     - 17.96 mV (1.50%)
+     - 11.44 mV (0.95%)
+     - 16.50 mV (1.38%)
    * - 200 um
      - 430, 420
-     - 9.66 mV (0.80%)
-     - 17.89 mV (1.49%)
+     - 11.73 mV (0.98%)
+     - 17.57 mV (1.46%)
    * - 2,500 um (one strap of each net)
      - 43, 42
-     - 42.65 mV (3.55%)
-     - 85.47 mV (7.12%)
+     - 44.65 mV (3.72%)
+     - 91.52 mV (7.63%)
 
 The 100 um row is the make signoff run's own step. The other two rows are
 ``scripts/feed_points.tcl`` with ``FEED_PITCH`` set to 200 and 2,500 on the same layout, run
 apart from it, and the last of them stops on the drop as it should.
 
 Most of the drop lies in the via stacks and Metal1 rails between the TopMetal1 straps, so it
-changes little between 100 and 200 um. The worst VSS point lies at (882, 155) um, among the pair
-unit's registers in the south channel east of the 512x16 SRAM. We still ask for 100 um, because
-the TopMetal1 straps then carry current over no more than 50 um to a feed point. VSS leaves
-6.0 mV of the top's 24 mV. That is about twice the VSS drop of the layout of run record
-``top_06_capacitance_margin`` (9.6 mV), a change we have not traced, so the chip grid must not
-thin out over the south part of the block. The flow's 590 mW is about five times the workload's
+changes little between 100 and 200 um. The stacks were narrowed from the strap's width to two
+cuts to give the signal routing room under the straps, which raised the drop at 100 um from 0.76
+to 0.95% on VDD and from 1.12 to 1.38% on VSS (run record ``top_17_route_overflow_3``). The worst
+VSS point lies at (882, 57) um, among the pair unit's registers in the south channel east of the
+512x16 SRAM. We still ask for 100 um, because the TopMetal1 straps then carry current over no
+more than 50 um to a feed point. VSS leaves 7.5 mV of the top's 24 mV, and the chip grid must not
+thin out over the south part of the block. The flow's 598 mW is about five times the workload's
 power at the slow corner (section Power), so the workload's own drop lies well below these. The
 sign-off's static drop at the workload's power, from the same 903 and 840 feed points, is
-1.43 mV (0.12%).
+2.21 mV (0.18%) on VDD and 1.50 mV (0.12%) on VSS.
 
 Clocks
 ======
@@ -423,29 +423,29 @@ extraction and the 5% derate, so it stands a little above a mean arrival:
      - mean (ns)
    * - ``clk``
      - the top's registers
-     - 10,776
-     - 2.389 to 2.691
-     - 2.492
+     - 10,812
+     - 2.553 to 2.816
+     - 2.651
    * - ``clk``
      - the tiles' clock pins
      - 4
-     - 1.176 to 1.227
-     - 1.199
+     - 1.255 to 1.261
+     - 1.258
    * - ``clk``
-     - the tiles' registers, with the views' 1.25 ns
+     - the tiles' registers, with the views' 1.37 ns
      - 4 tiles
-     - 2.425 to 2.475
+     - 2.621 to 2.630
      -
    * - ``clk``
      - the SRAMs' clock pins
      - 7
-     - 2.271 to 2.454
-     - 2.343
+     - 2.446 to 2.750
+     - 2.583
    * - ``pclk``
      - the top's registers
      - 466
-     - 1.120 to 1.176
-     - 1.139
+     - 1.003 to 1.030
+     - 1.018
 
 The sign-off gives the mean arrival at the registers with its own extraction. At sign-off the
 port budgets count from it, and it is the insertion delay that the chip tree balances:
@@ -458,25 +458,28 @@ port budgets count from it, and it is the insertion delay that the chip tree bal
      - ``typ_1p20V_25C`` (ns)
      - ``fast_1p32V_m40C`` (ns)
    * - ``clk``
-     - 2.444
-     - 1.534
-     - 1.017
+     - 2.603
+     - 1.635
+     - 1.090
    * - ``pclk``
-     - 1.118
-     - 0.710
-     - 0.473
+     - 0.998
+     - 0.637
+     - 0.424
 
-The sign-off also gives a clock skew of 0.283 ns among the block's registers, 0.111 ns between
-the registers on port paths and the mean, and a worst clock slew of 63 ps.
+The sign-off also gives a clock skew of 0.265 ns among the block's registers, 0.116 ns between
+the registers on port paths and the mean, and a worst clock slew of 64 ps.
 
-The ``clk`` tree has 1,876 buffers in 6 to 15 levels and the ``pclk`` tree 87 in 5 to 6. The
-report lists every gated branch with its gate's arrival. The ``clk`` registers stand 0.34 ns later
-on average than in the routed top of run record ``top_09_clock_tree`` (2.156 ns) and 0.41 ns later
-than in the top of the make signoff run of commit ``1da1336`` (2.084 ns). We have not traced the
-change.
+The ``clk`` tree has 1,967 buffers in 6 to 16 levels and the ``pclk`` tree 91 in 4 to 6. The
+report lists every gated branch with its gate's arrival. The ``clk`` registers stand 0.16 ns later
+on average than in the top of the make signoff run of commit ``b4babb2`` (2.492 ns). The tile's
+views now give 1.37 ns of insertion at the slow corner, 0.12 ns more than before the register
+copies. The tree balances the top's registers against the tiles' registers behind that
+insertion, and the tile pins already hang six levels below the port, 1.26 ns from it, so the
+top's registers stand later.
 
-The tile's own stage margins are in the run record ``tile_03_stage_table``. The register copies
-of the specification, section Register copies, are in the RTL of both levels.
+The tile's stage margins on the final layout are in Puffin-DTS specification, section Tile, and
+the register copies of both levels, with their loads and slack on the final layouts, in section
+Register copies.
 
 The APB clock and software
 --------------------------
@@ -625,21 +628,21 @@ pass straight through to their ports.
    * - 0, 2, 4, 6
      - ``clk``
      - chain 0 of tiles 0, 1, 2, 3
-     - 1,135
+     - 1,153
    * - 1, 3, 5, 7
      - ``clk``
      - chain 1 of tiles 0, 1, 2, 3
-     - 1,134
+     - 1,152
    * - 8 to 11
      - ``clk``
      - the top's core registers
-     - 2,694
+     - 2,703
    * - 12
      - ``pclk``
      - the top's ``pclk`` registers
      - 466
 
-The 20,318 flops load in 2,694 shift cycles, 107.8 us at 40 ns.
+The 20,498 flops load in 2,703 shift cycles, 108.1 us at 40 ns.
 
 The sign-off times shift mode and functional operation, with ``scan_en`` and ``test_mode`` held.
 A capture at the shift period runs the functional paths at 40 ns, which func mode covers at
@@ -668,7 +671,7 @@ no activity inside a tile. A second session at each corner therefore reads the t
 netlist with its own parasitics, scaled in the same way, and the activity of the tile's own
 sign-off run (the tile bench's ``+test=random``), and counts the tile's power once for each of the
 four instances. The same session prints what the timer gives when it propagates activity from the
-tile's inputs alone. That came out 4.6 to 4.7 times the simulated figure, so it is not used.
+tile's inputs alone. That came out 4.7 to 4.9 times the simulated figure, so it is not used.
 
 ``make power-report LEVEL=puffin_dts`` on the final layouts and both activity files of the make
 signoff run gives, in mW:
@@ -686,32 +689,32 @@ signoff run gives, in mW:
      - block
      - current (mA)
    * - ``slow_1p08V_125C``
-     - 13.67
-     - 6.71
-     - 6.77
-     - 12.13
-     - 39.31
-     - 19.80
-     - 118.52
-     - 110
+     - 13.83
+     - 7.01
+     - 6.93
+     - 12.14
+     - 39.93
+     - 20.29
+     - 121.08
+     - 112
    * - ``typ_1p20V_25C``
-     - 16.01
-     - 8.12
-     - 8.37
+     - 16.20
+     - 8.45
+     - 8.59
      - 13.93
-     - 46.46
-     - 23.94
-     - 142.22
-     - 119
+     - 47.20
+     - 24.52
+     - 145.26
+     - 121
    * - ``fast_1p32V_m40C``
-     - 19.44
-     - 9.76
-     - 10.24
+     - 19.66
+     - 10.12
+     - 10.53
      - 17.51
-     - 56.99
-     - 29.43
-     - 174.70
-     - 132
+     - 57.86
+     - 30.12
+     - 178.33
+     - 135
 
 The top in all also holds 0.03 to 0.04 mW for the top's wires that the tiles drive. Leakage is
 below 0.1 mW at every corner, so the figures follow the supply and the cells' speed. The current
@@ -728,14 +731,14 @@ per ns. The tiles' share above is therefore an upper estimate, though not by muc
 pipeline, which ``ld_track`` reaches only through the next-track register.
 
 The router's power analysis, which the report uses, gives the flops less internal power than
-OpenROAD's, which the sign-off uses. On the same final layout, activity and nominal parasitics,
-OpenROAD gives the top's registers 23.1 mW at the typical corner against 16.0 mW above, and the
-other groups within 0.1 mW. The tile's own sign-off run gives the tile 28.0 mW at the typical
-corner, with its own extraction, against 23.9 mW above. The kit's Liberty gives a flop's clock-pin
-power by the flop's state, and the two analyses weigh those states differently. Taken at the
-higher figures the block draws about 165 mW at the typical corner, and the chip should plan its
-supply for that. The top's sign-off gives 165.4 mW there, with each tile at its own sign-off
-run's figure.
+OpenROAD's, which the sign-off uses. On the final layout of commit ``f80fdb4`` (run record
+``signoff_01_clean_checkout``), with the same activity and nominal parasitics, OpenROAD gave the
+top's registers 23.1 mW at the typical corner against the router's 16.0 mW, and the other groups
+within 0.1 mW. The tile's own sign-off run gives the tile 28.6 mW at the typical corner, with its
+own extraction, against 24.5 mW above. The kit's Liberty gives a flop's clock-pin power by the
+flop's state, and the two analyses weigh those states differently. The top's sign-off gives
+168.7 mW at the typical corner, with each tile at its own sign-off run's figure, and the chip
+should plan its supply for that.
 
 Views
 =====
@@ -746,11 +749,10 @@ empties ``build/handoff/`` and fills it with the files below. ``manifest.txt`` l
 with its size and SHA-256, the commit it was built from (``git rev-parse HEAD``), whether the
 working tree was clean, and the layout folder of the top and the tile's views folder.
 
-The hand-off of the make signoff run names commit ``f80fdb4`` and a modified tree with two
-changed paths: ``runs/signoff.csv``, to which the sign-off adds its record, and
-``signoff/puffin_dts.toml``, whose feed points ``make feed-points`` wrote for the final layout.
-The same feed points are now committed. ``make check-views`` and ``make check-views-cases``
-passed on it.
+The hand-off of the make signoff run names commit ``e84aa6b`` and a modified tree with one
+changed path, ``runs/signoff.csv``, to which the sign-off adds its record. The feed points that
+``make feed-points`` writes into ``signoff/puffin_dts.toml`` for the final layout are the ones
+committed. ``make check-views`` and ``make check-views-cases`` passed on it.
 
 .. list-table::
    :header-rows: 1
@@ -837,7 +839,7 @@ from the block's clock pin and includes the block's own clock tree.
 The views hold every port check against the clock pin, with the block's clock latency inside.
 The top's SDC bounds ``rst_n``, ``presetn`` and the crossings between ``clk`` and ``pclk`` by a
 ``set_max_delay -ignore_clock_latency``. The same bound applied by the chip to a view's arc would
-take the latency off twice, about 2.5 ns too optimistic for ``rst_n`` at the slow corner. The
+take the latency off twice, about 2.6 ns too optimistic for ``rst_n`` at the slow corner. The
 chip must time these paths against the views with the latency counted, or use the budgets of
 section Port budgets.
 
@@ -885,7 +887,8 @@ layout at that corner:
 - A view holds a port's net as a pin capacitance, with the wire's delay inside its arcs. The edge
   that reaches the first cell inside can then differ from the layout's by up to the wire's delay,
   and a cell's delay moves by less than its input edge does, so the path moves by at most that
-  delay. The longest port wire is that of ``scan_out[2]``, 0.16 ns at the slow corner.
+  delay. On the layout of commit ``f80fdb4`` the longest port wire was that of ``scan_out[2]``,
+  0.16 ns at the slow corner.
 - The 10 ps cover the view's interpolation in its tables and its reduction of each port's paths to
   one arc. We hold them to a fifth of the hold uncertainty of both clocks (0.05 ns), so that a
   view within the tolerance leaves most of the hold margin that the chip relies on.

@@ -602,6 +602,35 @@ Latency
    top's tagging counts it (see below). The allowed maximum is 18, which keeps two stages in hand
    for stages that placement shows to be long.
 
+The tile bench's ``+test=latency`` confirms L = 16 cycle-exact against the model, in CI and in
+the sign-off's bench check. The stages keep their margins on the routed tile. ``make stage-table``
+gives the worst register-to-register path into each stage at the slow corner in func mode, with
+the final tile's extraction. The table below is its output for the final tile of run record
+``signoff_03_clean_checkout`` (2,305 registers). Load is the next-track register and its gate.
+
+=====  =========  ==========  ==========  =======================================================  ========================================================
+stage  registers  slack (ns)  delay (ns)  start register                                           end register
+=====  =========  ==========  ==========  =======================================================  ========================================================
+load   133        6.762       0.981       ``next_loaded$_DFFE_PN0P_``                              ``next_loaded$_DFFE_PN0P_``
+0      219        6.670       1.030       ``position_s0[0]$_DFF_PN0_``                             ``position_s0[3]$_DFF_PN0_``
+1      291        0.880       6.782       ``vertex_s0[36]$_DFF_P_``                                ``u_chi2.u_square_z.high_partial[22]$_DFF_P_``
+2      213        2.140       5.502       ``u_chi2.u_ey.high_partial[1]$_DFF_P_``                  ``u_chi2.u_ey.product[19]$_DFF_P_``
+3      108        1.167       6.448       ``u_chi2.y_s2[2]$_DFF_P_``                               ``u_chi2.dy_s3[11]$_DFF_P_``
+4      144        0.948       6.726       ``u_chi2.square_z_s3[1]$_DFF_P_``                        ``u_chi2.u_tzx.high_partial[21]$_DFF_P_``
+5      100        3.293       4.366       ``u_chi2.u_tzy.low_partial[1]$_DFF_P_``                  ``u_chi2.u_tzy.product[15]$_DFF_P_``
+6      68         2.573       5.076       ``u_chi2.ax_s5[0]$_DFF_P_``                              ``u_chi2.variance_x_s6[0]$_DFF_P_``
+7      102        2.400       5.255       ``u_chi2.variance_x_s6[9]$_DFF_P_``                      ``u_chi2.u_recip_x.seed_r1[11]$_DFF_P_``
+8      152        0.888       6.791       ``u_chi2.u_recip_y.seed_r1[9]$_DFF_P_``                  ``u_chi2.u_recip_y.u_estimate.high_partial[23]$_DFF_P_``
+9      104        3.094       4.598       ``u_chi2.u_recip_x.u_estimate.high_partial[1]$_DFF_P_``  ``u_chi2.u_recip_x.u_estimate.product[15]$_DFF_P_``
+10     104        3.242       4.415       ``u_chi2.u_recip_y.u_estimate.product[0]$_DFF_P_``       ``u_chi2.u_recip_y.error_r4[3]$_DFF_P_``
+11     184        0.877       6.768       ``u_chi2.dx_s10[1]$_DFF_P_``                             ``u_chi2.u_square_x.high_partial[22]$_DFF_P_``
+12     104        2.177       5.509       ``u_chi2.u_square_y.low_partial[7]$_DFF_P_``             ``u_chi2.u_square_y.product[28]$_DFF_P_``
+13     152        0.767       6.908       ``u_chi2.u_square_y.product[0]$_DFF_P_``                 ``u_chi2.u_weighted_y.high_partial[38]$_DFF_P_``
+14     88         0.816       6.847       ``u_chi2.u_weighted_y.low_partial[2]$_DFF_P_``           ``u_chi2.u_weighted_y.product[34]$_DFF_P_``
+15     20         1.325       6.363       ``u_chi2.shift_x_s14[0]$_DFF_P_``                        ``u_chi2.chi2[1]$_DFF_P_``
+16     19         3.619       4.062       ``first_stage[15]$_DFF_PN0_``                            ``min_chi2[2]$_DFFE_PN1P_``
+=====  =========  ==========  ==========  =======================================================  ========================================================
+
 Pipeline enable and tagging
 ===========================
 
@@ -1950,6 +1979,9 @@ Power
   reached from TopMetal1 straps by stacked vias (Puffin-DTS design review, row 11).
 - The top's supply pins are on TopMetal1, since the chip grid above it uses TopMetal2.
   ``VDDARRAY!`` is joined to VDD.
+- The top's Metal1 rails reach the TopMetal1 straps through via stacks two cuts wide, not as wide
+  as the strap, so that each stack leaves the Metal2 and Metal4 tracks under the strap open to
+  signal routing (run record ``top_17_route_overflow_3``).
 - The static IR drop limit is 3% per rail, shared as 1% inside the tile and 2% in the top,
   because the drops of the two levels add. The top's drop is computed with the chip grid's feed
   points as sources, at the pitch stated in the integration notes.
@@ -2006,32 +2038,41 @@ and ``top_13_register_clones``), so it stays off.
        ``vertex_s0_copy_y`` for the y products, the original for the square
      - 123
      - 18, 54, 56
-     - +0.703, +0.995
+     - +0.779, +0.880
    * - tile
      - y shift-back amount ``u_chi2.shift_y_s14``; the copy shifts the low 16 bits, the original
        the saturation bits
      - 72
      - 5, 33
-     - +0.712, +1.335
+     - +0.770, +1.389
    * - top
      - loop phase ``u_loop_control.phase``; the copy ``phase_copy_broadcast`` gives the broadcast
        select and the tag, the original serves the slot engine and the pipeline enable
-     - 15
+     - 14
      - 7 to 10 each
-     - +1.766, +2.034
+     - +2.164, +2.013
    * - top
      - pair unit ``zs_pipe[12]``, split by axis as dz in the tile
-     - 122
-     - 19, 57, 57
-     - +0.949, +1.274
+     - 124
+     - 18, 57, 57
+     - +1.226, +1.308
 
-The figures come from routed builds of each level with and without the copies at the slow corner
-(``make clone-table``, run records ``tile_07_rtl_register_copies`` and
-``top_15_rtl_register_copies``). The routed worst slack rose from +0.583 to +0.656 ns in the tile
-and from +0.682 to +0.737 ns in the top. The reciprocals' correction products, whose loads are
-bits of a multiplier operand and could be split only by splitting the array, the slot flag
-(11 loads, 2.3 ns to spare) and a copy of the pair unit's shift-back amount, which lost slack on
-its worst bit, were studied and left alone.
+The figures are those of the final layouts of run record ``signoff_03_clean_checkout`` against
+the same commit routed with the copies taken out of the RTL, each level by the same flow and
+thread count, at the slow corner with the flow's extraction (``make clone-table``). Each slack is
+the worst bit's. The record gives every bit. The routed worst slack went from +0.574 to +0.684 ns
+in the tile and from +0.803 to +0.397 ns in the top. Neither of the top's worst paths passes a
+copy: without the copies it lies inside the multiplier of ``u_weighted_y``, with them it runs from
+the y reciprocal's correction product into it. The top's change is the spread between builds that
+run record ``top_15_rtl_register_copies`` also saw.
+
+On these layouts the loop phase's copy did not gain: its worst bit lost 0.15 ns, with more than
+2 ns to spare either way, where the builds of ``top_15_rtl_register_copies`` had shown a gain of
+0.27 ns. A copy that does not gain is left out, but this one stays in release 1.0, since taking it out
+changes the RTL, and this is listed as open in the release notes. The reciprocals' correction
+products, whose loads are bits of a multiplier operand and could be split only by splitting the
+array, the slot flag (11 loads, 2.3 ns to spare) and a copy of the pair unit's shift-back amount,
+which lost slack on its worst bit, were studied and left alone.
 
 Verification and sign-off
 =========================
