@@ -77,9 +77,10 @@ What was not run, and what is open
   slack (its worst bit lost 0.15 ns, with more than 2 ns to spare either way). A copy that does not
   gain is normally left out; this one stays in 1.0, since taking it out changes the RTL
   (Puffin-DTS specification, section Register copies).
-- **Surviving mutants.** The top keeps three surviving control mutants and the tile one, each
-  explained in run record ``function_01_coverage_mutants``: no bench run reaches them at four
-  tiles.
+- **Surviving mutants.** Three of the top's control mutants survive (``stall_room``,
+  ``current_copy_open`` and ``stage_b_valid`` in the cut's room check). Run record
+  ``function_01_coverage_mutants`` explains each: a state that four tiles never reach, a register
+  whose missing reset no port shows, and a one-cycle shift that the interface leaves free.
 - **What rests on an estimate** is listed in the integration notes, section What rests on an
   estimate.
 - No silicon exists; nothing here was measured on a chip.

@@ -69,8 +69,10 @@ Open:
 - The loop phase's copy in the top gained no slack on the release layout (its worst bit lost
   0.15 ns, with over 2 ns to spare); it stays in 1.0 (specification, section Register copies).
 - The size against the first estimate of about 88,000: the corrected plan of 142,648 stands.
-- The top's three surviving control mutants and the tile's one are explained in record
-  `function_01_coverage_mutants`; no bench run can reach them at four tiles.
+- Three of the top's control mutants survive (`stall_room`, `current_copy_open` and
+  `stage_b_valid` in the cut's room check). Record `function_01_coverage_mutants` explains each: a
+  state that four tiles never reach, a register whose missing reset no port shows, and a
+  one-cycle shift that the interface leaves free.
 
 ## Using it
 
