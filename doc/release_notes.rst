@@ -53,7 +53,8 @@ What was run for 1.0
      - all passed; flat timing +0.397 ns setup and +0.101 ns hold, 13 scan chains shift their full length, both levels equivalent to the RTL, feed-point drop 0.95% VDD and 1.38% VSS
      - ``signoff_03_clean_checkout``
    * - CI (``.ci/run``) from a clean clone with an empty HOME
-     - 17 steps passed in 790 s (13.2 minutes), with the release run's sign-off beside it
+     - 17 steps passed in 790 s (13.2 minutes) on ``e84aa6b``, with the release run's sign-off
+       beside it, and in 802 s on ``658d985``, which adds only documents
      - README, section Status
 
 What was not run, and what is open

@@ -44,7 +44,7 @@ what 1.0 contains, what was run for it and what was not.
 | top clock tree | | 1,967 buffers, 2.65 ns mean latency, 0.27 ns skew | `signoff_03` |
 | power, typical corner | | 145 mW by `make power-report` on the workload's activity, 168.7 mW in the sign-off's power analysis | `signoff_03` |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | tile 100%, 100%, 29 of 30, 20 of 20; top 100%, 100%, 29 of 30, 17 of 20 | `signoff_03`, `function_01` |
-| CI | about 20 minutes | 13.2 minutes (790 s), 17 steps passed, with the release run's sign-off beside it | trial of `e84aa6b` |
+| CI | about 20 minutes | 13.4 minutes (802 s), 17 steps passed | trial of `658d985` |
 
 Closed: the specification, interface and review documents; the reference model; the RTL of both
 levels (frozen at `5fa726d`, with three groups of registers without function removed since and
@@ -92,8 +92,8 @@ simulation and equivalence tools, their versions and the step each runs are list
   and early constraint checks, the four-state reset simulations, the top through placement with
   its floorplan targets, and bad inputs that must fail (floorplan settings, the size table, the
   clock report before a tree, the pin table, the clone table). A trial from a clean clone with an
-  empty HOME, commit `e84aa6b`, passed its 17 steps in 790 s (13.2 minutes) with the release run's
-  sign-off of the top on four cores beside it; one of `d09ec49` on a quiet machine took 756 s.
+  empty HOME, commit `658d985`, passed its 17 steps in 802 s (13.4 minutes); one of `e84aa6b`
+  took 790 s with the release run's sign-off of the top beside it.
 - `make handoff LEVEL=puffin_dts` collects what chip integration receives in `build/handoff/`, with
   a manifest, once both levels are built with `make finish views`. `make check-views LEVEL=puffin_dts`
   checks the abstract and the timing views against the layout, and `make check-views-cases` runs
