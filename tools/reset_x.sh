@@ -10,14 +10,16 @@ SRAM_MODELS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 LEVEL=${1:-}
 case $LEVEL in
   puffin_dts | puffin_tile) shift ;;
-  *) echo "usage: tools/reset_x.sh puffin_dts|puffin_tile [--num-tiles N] [--netlist FILE]... [--case FILE]" >&2; exit 2 ;;
+  *) echo "usage: tools/reset_x.sh puffin_dts|puffin_tile [--variant NAME] [--num-tiles N] [--netlist FILE]... [--case FILE]" >&2; exit 2 ;;
 esac
 
 NETLISTS=()
 CASE=
 NUM_TILES=
+VARIANT=base
 while [ $# -gt 0 ]; do
   case $1 in
+    --variant) VARIANT=$2; shift 2 ;;
     --num-tiles) NUM_TILES=$2; shift 2 ;;
     --netlist) NETLISTS+=("$(realpath "$2")"); shift 2 ;;
     --case) CASE=$(realpath "$2"); shift 2 ;;
@@ -29,12 +31,21 @@ done
 # The RTL and the memories come from design.json. A netlist replaces the RTL
 # and keeps the memory models. An unknown condition reads as false in the
 # RTL's if statements, so an unknown reset can pass on RTL and fail on the
-# synthesized netlist.
+# synthesized netlist. A variant takes the same files, and the bench, from
+# its patched copy in build/NAME/src.
+SOURCE_ROOT=$ROOT
+if [ "$VARIANT" != base ]; then
+  SOURCE_ROOT=$ROOT/build/$VARIANT/src
+  if [ ! -d "$SOURCE_ROOT" ]; then
+    echo "reset_x: FAIL, no copy of variant $VARIANT at $SOURCE_ROOT" >&2
+    exit 2
+  fi
+fi
 mapfile -t RTL_FILES < <(python3 -c '
 import json, sys
 for name in json.load(open(sys.argv[1] + "/design.json"))["files"]:
-    print(sys.argv[1] + "/" + name)
-' "$ROOT")
+    print(sys.argv[2] + "/" + name)
+' "$ROOT" "$SOURCE_ROOT")
 mapfile -t MEMORY_FILES < <(python3 -c '
 import json, sys
 for macro in json.load(open(sys.argv[1] + "/design.json"))["macros"]:
@@ -54,7 +65,8 @@ if [ ${#RTL_FILES[@]} -eq 0 ]; then
   echo "reset_x: FAIL, design.json lists no files" >&2
   exit 2
 fi
-for file in "${SOURCES[@]}" "$CELL_MODELS/sg13g2_stdcell.v" "$CELL_MODELS/sg13g2_udp.v" $CASE; do
+BENCH=$SOURCE_ROOT/tb/${LEVEL}_reset_x_tb.sv
+for file in "${SOURCES[@]}" "$BENCH" "$CELL_MODELS/sg13g2_stdcell.v" "$CELL_MODELS/sg13g2_udp.v" $CASE; do
   if [ ! -f "$file" ]; then
     echo "reset_x: FAIL, missing $file" >&2
     exit 2
@@ -74,6 +86,9 @@ if [ -n "$CASE" ]; then
   OPTIONS+=(-f "$CASE")
   RUN=${RUN}_$(basename "$CASE" .f)
 fi
+if [ "$VARIANT" != base ]; then
+  RUN=${RUN}_$VARIANT
+fi
 
 # RUN
 OUT=$ROOT/build/reset_x/$RUN
@@ -82,7 +97,7 @@ mkdir -p "$OUT"
 cd "$OUT"
 set +e
 timeout 300 $SIMULATOR sim --threads 1 --build-threads 2 -nospecify -DFUNCTIONAL \
-  --top ${LEVEL}_reset_x_tb "$ROOT/tb/${LEVEL}_reset_x_tb.sv" \
+  --top ${LEVEL}_reset_x_tb "$BENCH" \
   "${SOURCES[@]}" \
   -v "$CELL_MODELS/sg13g2_stdcell.v" -v "$CELL_MODELS/sg13g2_udp.v" \
   "${OPTIONS[@]}" > sim.log 2>&1
