@@ -431,3 +431,27 @@ power-report:
 	$(foreach level,top tile,$(foreach rc,$(RC_CORNERS),$(call power_scale,$(level),$(rc)) && )) true
 	$(foreach corner,$(POWER_CORNERS),($(call power_session,top,$(corner))) && ($(call power_session,tile,$(corner))) && ) true
 	cat $(foreach corner,$(POWER_CORNERS),$(POWER_DIR)/$(corner)_top.txt $(POWER_DIR)/$(corner)_tile.txt)
+
+# SIX-TILE RUN
+# The top bench's stall run at NUM_TILES = 6, the only tile count at which
+# the loop holds in phase 15 for cut room. A monitor counts these holds and
+# checks that the loop waits in each. The mutant run applies
+# tests/cases/stall_room_stuck_low.patch to a copy of the RTL and must fail
+# the same run. A build error, a crash or a time-out is no catch.
+SIX_TILES_CMD = $(PROJECT_ROOT)/tools/six_tiles.sh
+SIX_TILES_DIR = $(PROJECT_ROOT)/build/six_tiles
+SIX_TILES_MUTANT = $(PROJECT_ROOT)/tests/cases/stall_room_stuck_low.patch
+
+.PHONY: six-tiles six-tiles-mutant
+six-tiles:
+	$(SIX_TILES_CMD) --out $(SIX_TILES_DIR)/run
+
+six-tiles-mutant:
+	rm -rf $(SIX_TILES_DIR)/mutant_src
+	mkdir -p $(SIX_TILES_DIR)/mutant_src
+	cp -r rtl $(SIX_TILES_DIR)/mutant_src/
+	patch -p1 -d $(SIX_TILES_DIR)/mutant_src --batch --fuzz=0 --no-backup-if-mismatch -s < $(SIX_TILES_MUTANT)
+	$(SIX_TILES_CMD) --rtl $(SIX_TILES_DIR)/mutant_src/rtl --out $(SIX_TILES_DIR)/mutant_run; \
+	status=$$?; \
+	if [ $$status -eq 1 ]; then echo "six_tiles: mutant caught"; \
+	else echo "six_tiles: mutant not caught (exit $$status)"; exit 1; fi

@@ -102,6 +102,12 @@ main_lane() {
   step pin_table_bad_case pin_table_bad_case
   step clone_table_bad_case clone_table_bad_case
 
+  # TOP AT SIX TILES
+  # The phase-15 hold for cut room occurs only with six tiles. The step with
+  # the stall_room mutant passes only when its run fails.
+  step six_tiles make six-tiles
+  step six_tiles_mutant make six-tiles-mutant
+
   # TILE THROUGH PLACEMENT
   step tile_place make def LEVEL=puffin_tile NUM_CORES="$THREADS"
   step tile_floorplan_targets make check-floorplan LEVEL=puffin_tile
@@ -135,7 +141,7 @@ cat "$OUT/lane_main.txt" "$OUT/lane_function.txt"
 # SUMMARY
 # Every step writes its status, so a step that never ran counts as failed.
 expected="tile_function size_table_bad_case pin_table_bad_case clone_table_bad_case top_function tile_place tile_floorplan_targets tile_equivalence reset_x tile_early
-  tile_views top_synth top_early top_place top_floorplan_targets floorplan_bad_case clock_report_bad_case"
+  six_tiles six_tiles_mutant tile_views top_synth top_early top_place top_floorplan_targets floorplan_bad_case clock_report_bad_case"
 passed=0
 failed=0
 failures=""
