@@ -455,3 +455,55 @@ six-tiles-mutant:
 	status=$$?; \
 	if [ $$status -eq 1 ]; then echo "six_tiles: mutant caught"; \
 	else echo "six_tiles: mutant not caught (exit $$status)"; exit 1; fi
+
+# RELEASE 1.1 PATCHED COPY
+# Release 1.1 changes no file of 1.0. Its patches apply to a copy of the RTL,
+# the model and the benches, and the copy is replaced only when its content
+# changes, so that what is built from it stays current.
+ECO1_SRC = $(PROJECT_ROOT)/build/eco1/src
+ECO1_PATCHES = $(sort $(wildcard $(PROJECT_ROOT)/eco/eco1/*.patch))
+
+.PHONY: eco1-src
+eco1-src:
+	set -e; mkdir -p $(dir $(ECO1_SRC)); \
+	copy=$$(mktemp -d $(ECO1_SRC).XXXXXX); \
+	trap 'rm -rf $$copy' EXIT; \
+	cp -r rtl model tb $$copy/; \
+	for patch in $(ECO1_PATCHES); do \
+	  echo "applying $$(basename $$patch)"; \
+	  patch -p1 -d $$copy --batch --fuzz=0 --no-backup-if-mismatch -s < $$patch; \
+	done; \
+	if ! diff -r -q $(ECO1_SRC) $$copy > /dev/null 2>&1; then \
+	  rm -rf $(ECO1_SRC) && mv $$copy $(ECO1_SRC) && chmod 755 $(ECO1_SRC); \
+	fi
+
+# RELEASE 1.1 SYNTHESIS
+# The patched copy goes through the top's own synthesis script and settings.
+# The netlist is made again only when the content of its inputs changes.
+ECO1_BUILD = $(PROJECT_ROOT)/build/eco1
+ECO1_SYNTH_DIR = $(ECO1_BUILD)/synth
+ECO1_NETLIST = $(ECO1_SYNTH_DIR)/puffin_dts.v
+
+.PHONY: eco1-synth
+eco1-synth: eco1-src
+	test "$(LEVEL)" = puffin_dts || { echo "eco1-synth: run with LEVEL=puffin_dts"; exit 1; }
+	mkdir -p $(ECO1_SYNTH_DIR)
+	cat $(ECO1_SRC)/rtl/*.sv $(SDC_FILE) tools/synth.tcl tools/tools.mk flow/$(LEVEL)/config.mk \
+	  $(TIMING_SLOW_LIBS) $(CLONE_REGISTER_FILE) | sha256sum > $(ECO1_SYNTH_DIR)/inputs.new
+	echo '$(SYNTH_PARAMETERS)' | sha256sum >> $(ECO1_SYNTH_DIR)/inputs.new
+	if [ -f $(ECO1_NETLIST) ] && cmp -s $(ECO1_SYNTH_DIR)/inputs.new $(ECO1_SYNTH_DIR)/inputs; then \
+	  echo "eco1-synth: $(ECO1_NETLIST) is current"; \
+	else \
+	  rm -f $(ECO1_SYNTH_DIR)/inputs && \
+	  SDC_MODE=flow \
+	  VERILOG_FILES="$$(ls $(ECO1_SRC)/rtl/*.sv)" \
+	  SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
+	  SYNTH_DIR=$(ECO1_SYNTH_DIR) \
+	  SYNTH_LIB_FILES="$(TIMING_SLOW_LIBS)" \
+	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	  TECH_LEF=$(KIT_DIR)/lef/sg13g2_tech.lef \
+	  SC_LEF=$(KIT_DIR)/lef/sg13g2_stdcell.lef \
+	  $(SYNTHESIS_CMD) > $(ECO1_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(ECO1_SYNTH_DIR)/synth.log; exit 1); \
+	  mv $(ECO1_SYNTH_DIR)/inputs.new $(ECO1_SYNTH_DIR)/inputs; \
+	  tail -5 $(ECO1_SYNTH_DIR)/synth.log; \
+	fi
