@@ -507,3 +507,105 @@ eco1-synth: eco1-src
 	  mv $(ECO1_SYNTH_DIR)/inputs.new $(ECO1_SYNTH_DIR)/inputs; \
 	  tail -5 $(ECO1_SYNTH_DIR)/synth.log; \
 	fi
+
+# RELEASE 1.1 ECO
+# The ECO starts from 1.0's routed top, which must be the release layout:
+# its DEF is checked against the release's SHA-256 before anything else.
+ECO1_RELEASE_DEF_SHA256 = 36520836
+ECO1_START = $(BUILD)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+ECO1_RESULTS = $(BUILD)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/eco1
+ECO1_REPORTS = $(ECO1_BUILD)/reports
+ECO1_LIBS = $(addprefix --lib ,$(TIMING_SLOW_LIBS))
+
+.PHONY: eco1-start eco1-points eco1-patch eco1-layout eco1-finish eco1-verify eco1
+
+eco1-start:
+	test "$(LEVEL)" = puffin_dts || { echo "eco1: run with LEVEL=puffin_dts"; exit 1; }
+	sha=$$(sha256sum $(ECO1_START)/6_final.def | cut -c1-8); \
+	if [ "$$sha" != "$(ECO1_RELEASE_DEF_SHA256)" ]; then \
+	  echo "eco1: the top's DEF has SHA-256 $$sha..., not release 1.0's $(ECO1_RELEASE_DEF_SHA256)..."; exit 1; \
+	fi; \
+	echo "eco1: the top's DEF is release 1.0's (SHA-256 $$sha...)"
+	mkdir -p $(ECO1_BUILD)/layout $(ECO1_REPORTS)
+	ODB_FILE=$(ECO1_START)/6_final.odb NETLIST_FILE=$(ECO1_BUILD)/layout/puffin_dts_1_0.v \
+	$(LAYOUT_CMD) $(PROJECT_ROOT)/flow/eco/write_netlist.tcl > $(ECO1_REPORTS)/write_netlist_1_0.log 2>&1
+
+# Compare points are every register, clock gate enable, macro input and
+# output port; the layout's patch copies the changed ones' cones.
+# The compare takes about ten minutes, so it runs again only when the content
+# of a netlist, a library or the scripts changes.
+eco1-points: eco1-synth
+	mkdir -p $(ECO1_REPORTS)
+	cat $(NETLIST) $(ECO1_NETLIST) $(TIMING_SLOW_LIBS) scripts/eco_points.py scripts/eco_netlist.py \
+	  | sha256sum > $(ECO1_BUILD)/points.inputs.new
+	if [ -f $(ECO1_BUILD)/points.json ] && cmp -s $(ECO1_BUILD)/points.inputs.new $(ECO1_BUILD)/points.inputs; then \
+	  echo "eco1-points: $(ECO1_BUILD)/points.json is current"; \
+	else \
+	  rm -f $(ECO1_BUILD)/points.inputs && \
+	  python3 scripts/eco_points.py $(ECO1_LIBS) --old $(NETLIST) --new $(ECO1_NETLIST) --top puffin_dts \
+	    --hold scan_en=0 --jobs $(NUM_CORES) --json $(ECO1_BUILD)/points.json > $(ECO1_REPORTS)/points.txt \
+	    || (cat $(ECO1_REPORTS)/points.txt; exit 1); \
+	  mv $(ECO1_BUILD)/points.inputs.new $(ECO1_BUILD)/points.inputs; \
+	fi
+	grep -v '^  ' $(ECO1_REPORTS)/points.txt
+
+eco1-patch: eco1-points eco1-start
+	python3 scripts/eco_patch.py $(ECO1_LIBS) --points $(ECO1_BUILD)/points.json --new $(ECO1_NETLIST) \
+	  --layout $(ECO1_BUILD)/layout/puffin_dts_1_0.v --top puffin_dts --hold scan_en=0 \
+	  --scan-master sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1 --scan-master sg13g2_dfrbpq_2=sg13g2_sdfrbpq_2 \
+	  --tcl $(ECO1_BUILD)/patch.tcl --json $(ECO1_BUILD)/patch.json --smt $(ECO1_BUILD)/reused.smt2 \
+	  > $(ECO1_REPORTS)/patch.txt || (cat $(ECO1_REPORTS)/patch.txt; exit 1)
+	cat $(ECO1_REPORTS)/patch.txt
+
+eco1-layout: eco1-patch
+	rm -rf $(ECO1_RESULTS) $(ECO1_REPORTS)/steps.txt
+	mkdir -p $(ECO1_RESULTS)
+	ECO_START_ODB=$(ECO1_START)/6_final.odb ECO_START_SDC=$(ECO1_START)/6_final.sdc \
+	ECO_PATCH_TCL=$(ECO1_BUILD)/patch.tcl ECO_OUT=$(ECO1_RESULTS) ECO_REPORT_DIR=$(ECO1_REPORTS) \
+	ECO_SCAN_ENABLE=scan_en \
+	$(LAYOUT_CMD) $(PROJECT_ROOT)/flow/eco/eco1.tcl > $(ECO1_REPORTS)/eco1.log 2>&1 \
+	  || (tail -30 $(ECO1_REPORTS)/eco1.log; exit 1)
+	cp $(ECO1_START)/6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc
+	cp $(ECO1_START)/6_final.sdc $(ECO1_RESULTS)/6_final.sdc
+	cat $(ECO1_REPORTS)/steps.txt
+
+# The constraints are 1.0's: the ECO adds no port and no clock.
+eco1-finish:
+	$(FLOW_MAKE) FLOW_VARIANT=eco1 do-6_report do-gds
+
+eco1-verify:
+	ODB_FILE=$(ECO1_RESULTS)/6_final.odb NETLIST_FILE=$(ECO1_BUILD)/layout/puffin_dts_eco1.v \
+	$(LAYOUT_CMD) $(PROJECT_ROOT)/flow/eco/write_netlist.tcl > $(ECO1_REPORTS)/write_netlist_eco1.log 2>&1
+	python3 scripts/eco_points.py $(ECO1_LIBS) --old $(ECO1_NETLIST) --new $(ECO1_BUILD)/layout/puffin_dts_eco1.v \
+	  --top puffin_dts --hold scan_en=0 --skip-output 'scan_out*' --jobs $(NUM_CORES) --json $(ECO1_BUILD)/verify.json \
+	  > $(ECO1_REPORTS)/verify.txt || (cat $(ECO1_REPORTS)/verify.txt; exit 1)
+	cat $(ECO1_REPORTS)/verify.txt
+	python3 -c "import json,sys; d=json.load(open('$(ECO1_BUILD)/verify.json')); sys.exit(1 if d['added'] or d['removed'] or d['changed'] else 0)"
+
+eco1: eco1-layout eco1-finish eco1-verify
+
+# The compare must find a fault put into the ECO's netlist. Simulation finds
+# this one, so the solver is left out to keep the case short.
+.PHONY: eco1-verify-case
+eco1-verify-case:
+	sed -f tests/cases/eco1_verify_or_for_nor.sed $(ECO1_BUILD)/layout/puffin_dts_eco1.v > $(ECO1_BUILD)/layout/verify_case.v
+	! cmp -s $(ECO1_BUILD)/layout/puffin_dts_eco1.v $(ECO1_BUILD)/layout/verify_case.v
+	python3 scripts/eco_points.py $(ECO1_LIBS) --old $(ECO1_NETLIST) --new $(ECO1_BUILD)/layout/verify_case.v \
+	  --top puffin_dts --hold scan_en=0 --skip-output 'scan_out*' --no-proof --json $(ECO1_BUILD)/verify_case.json \
+	  > $(ECO1_REPORTS)/verify_case.txt
+	python3 -c "import json,sys; d=json.load(open('$(ECO1_BUILD)/verify_case.json')); print('changed:', d['changed']); sys.exit(0 if d['changed'] else 1)"
+
+# The frozen check's exceptions list the cells that the patch sweeps.
+.PHONY: eco1-frozen
+eco1-frozen:
+	python3 scripts/eco_frozen.py --patch $(ECO1_BUILD)/patch.json --config signoff/puffin_dts_eco1.toml
+
+# RELEASE 1.1 BENCH MUTANTS
+# Each deliberate RTL mutant in tests/cases/eco1_mutant_*.patch is applied to
+# the patched copy and must fail a run of the top bench, and the copy without
+# a mutant must pass. The bench runs through the sign-off's bench check.
+ECO1_MUTANTS_DIR ?= build/eco1_mutants
+
+.PHONY: eco1-mutants
+eco1-mutants: eco1-src
+	ECO1_MUTANTS_DIR=$(ECO1_MUTANTS_DIR) LANES=$(NUM_CORES) scripts/eco1_mutants.sh
