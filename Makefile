@@ -15,6 +15,36 @@ NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
 RESULTS = $(BUILD)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 PLACED_DEF = $(BUILD)/$(DESIGN_NAME)_placed.def
 
+# RELEASE VARIANT
+# VARIANT names a layout of the top that was patched outside the flow, such
+# as eco1 for release 1.1. Its RTL copy and synthesis are in build/VARIANT,
+# its layout in the results folder of the same name and its sign-off
+# configuration in signoff/puffin_dts_VARIANT.toml. Only the project's checks
+# and the hand-off take a variant, each with folders of its own. The flow's
+# stages would rebuild the top over the variant's layout, so every other goal
+# is refused.
+VARIANT ?= base
+VARIANT_GOALS = scan-shift reset-x flat-timing check-floorplan equiv equiv-settings feed-points clock-report \
+  views handoff check-views check-views-cases
+ifeq ($(VARIANT),base)
+VARIANT_SUFFIX =
+VARIANT_OPTIONS =
+else
+ifneq ($(LEVEL),puffin_dts)
+$(error VARIANT=$(VARIANT) is a layout of the top, run with LEVEL=puffin_dts)
+endif
+ifneq ($(filter-out $(VARIANT_GOALS),$(or $(MAKECMDGOALS),synth)),)
+$(error VARIANT=$(VARIANT) takes only the goals $(VARIANT_GOALS))
+endif
+VARIANT_SUFFIX = _$(VARIANT)
+VARIANT_OPTIONS = --variant $(VARIANT)
+VARIANT_BUILD = $(PROJECT_ROOT)/build/$(VARIANT)
+RESULTS = $(BUILD)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(VARIANT)
+VERILOG_FILES = $(wildcard $(VARIANT_BUILD)/src/rtl/*.sv)
+SYNTH_DIR = $(VARIANT_BUILD)/synth
+PLACED_DEF = $(RESULTS)/6_final.def
+endif
+
 # The flow takes the netlist as made here. Naming its synthesis results as
 # old (-o) keeps it from synthesizing again.
 FLOW_MAKE = $(MAKE) --no-print-directory -C $(BUILD) -f $(FLOW_HOME)/Makefile \
@@ -135,7 +165,7 @@ clone-table:
 # abstract and the timing views from the placed block instead, with estimated
 # wires and ideal clocks, for checks that run before the block is routed.
 VIEW_STAGE ?= final
-VIEWS_DIR ?= $(BUILD)/views
+VIEWS_DIR ?= $(BUILD)/views$(VARIANT_SUFFIX)
 VIEW_CORNERS = slow fast typical
 VIEW_LIBS_slow = $(TIMING_SLOW_LIBS)
 VIEW_LIBS_fast = $(TIMING_FAST_LIBS)
@@ -210,7 +240,7 @@ CLOCK_REPORT_NAME ?= clk
 CLOCK_REPORT_ODB ?= $(RESULTS)/6_final.odb
 CLOCK_REPORT_SDC ?= $(RESULTS)/6_final.sdc
 CLOCK_REPORT_SPEF ?= $(RESULTS)/6_final.spef
-CLOCK_REPORT_FILE ?= $(BUILD)/clock_report.rst
+CLOCK_REPORT_FILE ?= $(BUILD)/clock_report$(VARIANT_SUFFIX).rst
 
 .PHONY: clock-report
 clock-report:
@@ -252,31 +282,41 @@ signoff:
 	env -i PATH="$$PATH" HOME="$$HOME" PDK_ROOT="$$PDK_ROOT" PYTHON_EXE="$$PYTHON_EXE" \
 	FLOW_HOME=$(FLOW_HOME) $(if $(LEVELS),LEVELS="$(LEVELS)") scripts/signoff_all.sh
 
+# A variant changes only the top, so its run leaves out the tile.
 reset-x:
+ifeq ($(VARIANT),base)
 	$(RESET_X_CMD) puffin_tile
 	$(RESET_X_CMD) puffin_tile --netlist build/puffin_tile/synth/puffin_tile.v
-	$(RESET_X_CMD) puffin_dts
-	$(RESET_X_CMD) puffin_dts --num-tiles 5
-	$(RESET_X_CMD) puffin_dts --num-tiles 6
+endif
+	$(RESET_X_CMD) puffin_dts $(VARIANT_OPTIONS)
+	$(RESET_X_CMD) puffin_dts --num-tiles 5 $(VARIANT_OPTIONS)
+	$(RESET_X_CMD) puffin_dts --num-tiles 6 $(VARIANT_OPTIONS)
+
+# A variant's chains are 1.0's with the flops that its patch stitched in, as
+# its step report lists them.
+SCAN_SHIFT_VARIANT = $(if $(VARIANT_SUFFIX),$(VARIANT_OPTIONS) \
+  --report $(BUILD)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base/scan_chains.txt \
+  --eco-report $(VARIANT_BUILD)/reports/steps.txt)
 
 scan-shift:
-	$(SCAN_SHIFT_CMD) $(LEVEL)
+	$(SCAN_SHIFT_CMD) $(LEVEL) $(SCAN_SHIFT_VARIANT)
 
 check-floorplan:
 	CHECK_LEVEL=$(LEVEL) CHECK_DEF=$(PLACED_DEF) \
 	$(PICTURE_CMD) $(PROJECT_ROOT)/scripts/check_floorplan.tcl
 
+# A variant has no placed stage, so its final database is checked.
 equiv:
-	$(EQUIVALENCE_CMD) $(LEVEL)
+	$(EQUIVALENCE_CMD) $(LEVEL) $(if $(VARIANT_SUFFIX),$(VARIANT_OPTIONS) --stage 6_final)
 
 # FLAT TIMING
 # The routed top with each tile's routed netlist and parasitics in place of
 # its view, one corner a session: setup at slow, hold at fast. Sign-off's
 # netlist and extraction of a level are taken where its run matches the
 # layout, else the flow's. Needs LEVEL=puffin_dts.
-FLAT_DIR = $(PROJECT_ROOT)/build/flat
+FLAT_DIR = $(PROJECT_ROOT)/build/flat$(VARIANT_SUFFIX)
 TILE_RESULTS ?= $(PROJECT_ROOT)/build/puffin_tile/results/$(PLATFORM)/puffin_tile/base
-TOP_SIGNOFF_DIR ?= $(PROJECT_ROOT)/build/signoff/puffin_dts
+TOP_SIGNOFF_DIR ?= $(PROJECT_ROOT)/build/signoff/puffin_dts$(VARIANT_SUFFIX)
 TILE_SIGNOFF_DIR ?= $(PROJECT_ROOT)/build/signoff/puffin_tile
 FLAT_LIBS_slow = $(filter-out $(TILE_SLOW_LIB),$(TIMING_SLOW_LIBS))
 FLAT_LIBS_fast = $(filter-out $(TILE_FAST_LIB),$(TIMING_FAST_LIBS))
@@ -298,8 +338,8 @@ flat-timing:
 # (make views), its netlists with and without supplies, the constraints of
 # each sign-off mode and the tile's views that the top was built on. Build the
 # tile's views and the top first.
-HANDOFF_DIR ?= $(PROJECT_ROOT)/build/handoff
-HANDOFF_WORK = $(BUILD)/handoff
+HANDOFF_DIR ?= $(PROJECT_ROOT)/build/handoff$(VARIANT_SUFFIX)
+HANDOFF_WORK = $(BUILD)/handoff$(VARIANT_SUFFIX)
 HANDOFF_MODES = func shift
 HANDOFF_NETLISTS = $(HANDOFF_WORK)/$(DESIGN_NAME).v $(HANDOFF_WORK)/$(DESIGN_NAME)_power.v
 HANDOFF_SDC = $(HANDOFF_MODES:%=$(HANDOFF_WORK)/$(DESIGN_NAME)_%.sdc)
@@ -336,7 +376,7 @@ handoff: $(VIEW_FILES) $(HANDOFF_NETLISTS) $(HANDOFF_SDC)
 # netlist, and each timing view against the routed top timed from its
 # netlist and parasitics at the view's corner. check-views-cases runs the
 # bad inputs of tests/cases, each of which must fail its part.
-CHECK_VIEWS_DIR = $(BUILD)/check_views
+CHECK_VIEWS_DIR = $(BUILD)/check_views$(VARIANT_SUFFIX)
 CHECK_BLOCKED_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 CHECK_VIEWS = python3 scripts/check_views.py --handoff $(HANDOFF_DIR) --design $(DESIGN_NAME) --tile puffin_tile \
   --def $(RESULTS)/6_final.def --sdc $(LEVEL_SDC_FILE) --work $(CHECK_VIEWS_DIR) \
@@ -381,9 +421,9 @@ pin-table:
 FEED_PITCH ?= 100
 .PHONY: feed-points
 feed-points:
-	mkdir -p $(BUILD)/feed_points
-	FEED_PITCH=$(FEED_PITCH) FEED_DIR=$(BUILD)/feed_points \
-	SIGNOFF_CONFIG=$(PROJECT_ROOT)/signoff/$(DESIGN_NAME).toml \
+	mkdir -p $(BUILD)/feed_points$(VARIANT_SUFFIX)
+	FEED_PITCH=$(FEED_PITCH) FEED_DIR=$(BUILD)/feed_points$(VARIANT_SUFFIX) \
+	SIGNOFF_CONFIG=$(PROJECT_ROOT)/signoff/$(DESIGN_NAME)$(VARIANT_SUFFIX).toml \
 	ODB_FILE=$(RESULTS)/6_final.odb FINAL_SDC_FILE=$(RESULTS)/6_final.sdc SPEF_FILE=$(RESULTS)/6_final.spef \
 	TILE_REPORT=$(PROJECT_ROOT)/build/puffin_tile/logs/$(PLATFORM)/puffin_tile/base/6_report.json \
 	$(LAYOUT_CMD) $(PROJECT_ROOT)/scripts/feed_points.tcl

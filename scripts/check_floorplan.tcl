@@ -2,6 +2,9 @@
 #   CHECK_LEVEL=puffin_dts openroad -no_init -exit scripts/check_floorplan.tcl
 # CHECK_DEF names the DEF (default build/LEVEL/LEVEL_placed.def) and
 # CHECK_SETTINGS the settings (default flow/LEVEL/config.mk).
+# A layout patched after routing has no placed DEF and is checked on its
+# final DEF. Its utilization then includes the clock tree, the repair buffers
+# and the diodes, and its signal wires are not read.
 
 set project [file normalize [file join [file dirname [info script]] ..]]
 set level $::env(CHECK_LEVEL)

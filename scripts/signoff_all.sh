@@ -27,9 +27,11 @@ step() {
   tail -n 4 "$log"
 }
 
-# A run that stopped after a level can go on from the next with
-# LEVELS=puffin_dts, once the earlier level's results are in build/.
-LEVELS=${LEVELS:-puffin_tile puffin_dts}
+# Release 1.1 signs off the tile and the ECO'd top. 1.0's top is rebuilt as
+# the ECO's start and checked against its release DEF, and is signed off again
+# only when LEVELS names puffin_dts. A run that stopped after a level can go
+# on from the next, once the earlier level's results are in build/.
+LEVELS=${LEVELS:-puffin_tile puffin_dts_eco1}
 
 # TILE
 if [[ " $LEVELS " == *" puffin_tile "* ]]; then
@@ -41,9 +43,12 @@ step tile_stage_table make stage-table LEVEL=puffin_tile
 step tile_equivalence make equiv LEVEL=puffin_tile
 fi
 
-# TOP
-if [[ " $LEVELS " == *" puffin_dts "* ]]; then
+# TOP OF RELEASE 1.0
+if [[ " $LEVELS " == *" puffin_dts "* || " $LEVELS " == *" puffin_dts_eco1 "* ]]; then
 step top_layout make finish def LEVEL=puffin_dts NUM_CORES="$FLOW_THREADS"
+step top_release_def make eco1-start LEVEL=puffin_dts
+fi
+if [[ " $LEVELS " == *" puffin_dts "* ]]; then
 step top_feed_points make feed-points LEVEL=puffin_dts
 step top_signoff signoff run signoff/puffin_dts.toml -j "$THREADS" --record
 step top_floorplan_targets make check-floorplan LEVEL=puffin_dts
@@ -51,14 +56,29 @@ step top_scan_shift make scan-shift LEVEL=puffin_dts
 step top_flat_timing make flat-timing LEVEL=puffin_dts
 step top_equivalence make equiv LEVEL=puffin_dts
 step top_clock_report make clock-report LEVEL=puffin_dts
-
-# HAND-OFF
 step handoff make handoff LEVEL=puffin_dts NUM_CORES="$FLOW_THREADS"
 step check_views make check-views LEVEL=puffin_dts
 step check_views_cases make check-views-cases LEVEL=puffin_dts
 fi
 
-# BOTH LEVELS
+# TOP OF RELEASE 1.1
+if [[ " $LEVELS " == *" puffin_dts_eco1 "* ]]; then
+ECO=(LEVEL=puffin_dts VARIANT=eco1)
+step eco1_layout make eco1 LEVEL=puffin_dts NUM_CORES="$FLOW_THREADS"
+step eco1_feed_points make feed-points "${ECO[@]}"
+step eco1_signoff signoff run signoff/puffin_dts_eco1.toml -j "$THREADS" --record
+step eco1_floorplan_targets make check-floorplan "${ECO[@]}"
+step eco1_scan_shift make scan-shift "${ECO[@]}"
+step eco1_flat_timing make flat-timing "${ECO[@]}"
+step eco1_equivalence make equiv "${ECO[@]}"
+step eco1_clock_report make clock-report "${ECO[@]}"
+step eco1_reset_x make reset-x "${ECO[@]}"
+step eco1_handoff make views handoff "${ECO[@]}" NUM_CORES="$FLOW_THREADS"
+step eco1_check_views make check-views "${ECO[@]}"
+step eco1_check_views_cases make check-views-cases "${ECO[@]}"
+fi
+
+# RESET SIMULATION OF 1.0
 step reset_x make reset-x
 
 if [ -n "$failures" ]; then
