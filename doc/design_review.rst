@@ -173,3 +173,80 @@ follows the fixed plan. Each row has a test or run in the project.
        transfer starts. Only the handshake control is reset.
      - top ``+test=apb_reset``, top ``+test=core_reset``. The structural crossing check cannot
        see this fault.
+
+Release 1.1
+-----------
+
+The plan's section on release 1.1, the pair z window as an ECO, was reviewed once before design
+work by one reviewer who had the requirements, the plan and 1.0's documents. The reviewer worked
+the snapshot timing, a limit changed under a running event, the reset value, each reset alone,
+limit 0 and the compare's timing through the design and found them sound. The six findings below
+are the plan's rows 14 to 19, numbered 18 to 23 here after the rows above. The plan was fixed as
+listed, and the specification, section Release 1.1, follows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 18
+     - The ECO points miss a clock gate enable. The window flag must enter ``insert_valid``, which
+       enables the sorter's list clock gate and sets its entry valid bits. Copying only register
+       cones renews the valid bits but leaves the old enable on the gate. With a limit of 100,
+       pair P1 (chi-square 80, ``zs`` 10) enters entry 0, and pair P2 (chi-square 50, ``zs``
+       500) is outside, yet the gate opens and the list shifts, so the event sends P2 and loses
+       P1. Copying the list flops' cones instead costs about 1,000 cells.
+     - serious
+     - The ECO points come from a compare of 1.0's and the patched synthesized netlists in which
+       every register and every clock gate enable is a compare point. The sorter's change is one
+       cone on ``insert_valid``.
+     - the bench's z window cases with an out-of-window pair better than the in-window pairs of
+       its event; ``make eco1-points`` lists the list gate's enable as changed; the sign-off's
+       equiv and rtl checks on ``puffin_dts_eco1``; the ECO netlist against the patched
+       synthesis at every compare point (``make eco1-verify``)
+   * - 19
+     - The new address breaks two 1.0 runs, and no run is free. ``+test=settings`` probes 0x014 as
+       unmapped and expects 0, and ``+test=core_reset`` reads 0x014 during the core reset and
+       expects 0 without ``pslverr``. 1.0 already has the sign-off's maximum of twelve runs.
+     - serious
+     - The bench patch moves those probes to an address that stays unmapped, and the window's
+       cases join existing runs.
+     - ``+test=settings``, ``+test=core_reset`` and ``+test=apb_reset`` on the patched copy
+   * - 20
+     - The ECO has no clock tree step. Gated branches grow from 48 to 64 sinks (settings hold,
+       core settings), 71 to 87 (each cut bank entry) and 50 to 66 (pair descriptor). With leaves
+       near 7 sinks some reach 10 or more against the fanout limit of 8, and the added load delays
+       1.0's flops on them. The new register's flops take ``pwdata`` directly, so they are port
+       registers, and a gate and leaf hung from a leaf net put them 0.4 to 0.6 ns late against
+       the 0.4 ns window.
+     - serious
+     - A clock step in the ECO: leaf buffers on each grown branch, the new gate tapped at its
+       peers' level, and arrivals reported against 1.0's tree and the port register window before
+       routing. The clock tree is kept in the ECO's frozen check with its exceptions listed.
+     - the ECO's record (sinks and arrivals of each changed branch); the sign-off's clocks and
+       electrical checks on ``puffin_dts_eco1``
+   * - 21
+     - 0x014 lies outside the address sets of the settings. Under 1.0's rules a write to 0x014
+       during the core reset ends normally, while one to 0x004 ends with ``pslverr`` and is lost.
+     - minor
+     - 0x014 joins the wait set and the core reset error set. The interface description and the
+       specification say so.
+     - ``+test=core_reset`` and ``+test=settings`` with accesses to 0x014
+   * - 22
+     - The saturated ``zs`` is asymmetric at a limit of 0x7FFF. A pair beyond +327.67 mm gives
+       ``zs`` = 32767 and passes, and its mirror gives -32768 and fails.
+     - minor
+     - The rule stays on the saturated value, and the specification states the case.
+     - the z window cases with both saturations at 0x7FFF, 0x8000 and 0xFFFF
+   * - 23
+     - The crossing list misses the new capture register. The qualified crossing names only the
+       three 1.0 settings registers, so a copied list leaves the fourth unlisted and the crossings
+       check fails.
+     - minor
+     - The ECO's sign-off configuration names ``u_apb_regs.pair_z_limit`` in the crossing.
+     - the sign-off's crossings check on ``puffin_dts_eco1``
+

@@ -364,7 +364,10 @@ Pairs
    Each pair ``i < j`` of kept tracks is evaluated, in the order ``(0,1), (0,2) .. (0,n-1), (1,2)``
    and on. A pair is rejected as near-parallel when its ``den16`` is below
    ``max(PARALLEL_LIMIT, 1)``. A pair that is not rejected and has a chi-square below the pair
-   threshold is a candidate.
+   threshold is a candidate. From release 1.1 its ``zs`` must also lie in the z window,
+   ``|zs| <= PAIR_Z_LIMIT`` with ``|-32768|`` taken as 32768. The test is on the saturated
+   ``zs``, so at a limit of 0x7FFF a pair at +32767 passes and one at -32768 does not. At the
+   reset value 0xFFFF every pair passes. A pair outside the window is counted in PAIRS only.
 
 Beats
    The event sends its best candidates, at most eight, as one beat each, smallest chi-square first.
@@ -374,7 +377,8 @@ Beats
 Empty beat
    An event without a candidate sends one beat with ``cand_empty`` = 1, ``cand_last`` = 1 and
    ``cand_data`` = 0. This is the case for an empty event, for an event with fewer than two kept
-   tracks, and for an event whose pairs are all rejected or above the threshold.
+   tracks, and for an event whose pairs are all rejected, above the threshold or outside the z
+   window.
 
 Vertex loop
 ===========
@@ -467,13 +471,14 @@ are 0 again in the cycle after the access.
 
    * - Access
      - Outcome
-   * - settings write (0x000, 0x004, 0x008) while STATUS bit 1 is 1
+   * - settings write (0x000, 0x004, 0x008, and 0x014 from release 1.1) while STATUS bit 1 is 1
      - waits with ``pready`` low. ``pready`` rises in the cycle after the first cycle in which bit
        1 is 0. The write then ends normally, and a new transfer starts in the next cycle
    * - CONTROL write while STATUS bit 2 is 1
      - waits in the same way for bit 2, whatever the write data. With bit 0 = 1 it then requests a
        new snapshot, and with bit 0 = 0 it has no effect
-   * - aligned access to 0x000 to 0x00C or 0x020 to 0x044 while STATUS bit 0 is 1
+   * - aligned access to 0x000 to 0x00C, 0x014 (from release 1.1) or 0x020 to 0x044 while STATUS
+       bit 0 is 1
      - ends in its first access cycle with ``pslverr`` = 1. A read returns 0 and a write is
        ignored. A write that is waiting when bit 0 rises ends one cycle later in the same way
    * - any access while the APB logic is in reset or has just left it
@@ -526,7 +531,8 @@ Bits 31 to 4 read 0.
 Settings changes
 ================
 
-The three settings travel to the core together. The core takes its current settings into an
+The settings travel to the core together: CUT_THRESHOLD, PAIR_THRESHOLD and PARALLEL_LIMIT, and
+from release 1.1 PAIR_Z_LIMIT as a fourth. The core takes its current settings into an
 event's descriptor when the event's first slot starts (for an empty event, when its descriptor is
 formed), and that event then uses them throughout: in the cut, in the pair unit and in the
 sorter, also after the next event's loop has started. An event does not see a mix of the values
@@ -546,11 +552,15 @@ judged with the old threshold. Event 132 uses the new threshold if its loop star
 transfer has completed, and the old one otherwise.
 
 Two settings writes in a row are both delivered. The second waits with ``pready`` low until the
-first transfer has completed, and its transfer then carries all three APB values. Events between
+first transfer has completed, and its transfer then carries all the APB values. Events between
 the two transfers may use the first set.
 
 After a core reset no event starts until the core has received the settings, so the first events
 after the reset use the APB registers' values as they stand when that transfer takes place.
+
+A change of PAIR_Z_LIMIT (release 1.1) follows the same rules. Because each write starts its
+own transfer, an event between two transfers may use a new pair threshold with the old limit, as
+written in that order, but never values that were not in the registers together.
 
 Counters and snapshot
 =====================

@@ -823,6 +823,9 @@ new event waits until its bank is free.
    * - parallel limit
      - 16
      - settings snapshot
+   * - pair z limit
+     - 16
+     - settings snapshot (release 1.1)
 
 The cut stores the descriptor by cut bank and adds the displaced count ``n`` (0 to 32) when it
 closes the event. The vertex count stays with the loop controller. Settings therefore change only
@@ -896,8 +899,12 @@ against the summed covariance of both tracks. ``puffin_pair_math`` computes, for
        {``vx`` = 0, ``vy`` = 0, ``vz`` = ``zs``}
 
 A rejected pair is counted and is not a candidate. Its reciprocal input is forced to 1 only to
-keep the reciprocal's operand legal. A pair is a candidate when it is not rejected and its
-chi-square is below the event's pair threshold (strictly less).
+keep the reciprocal's operand legal. A pair is a candidate when it is not rejected, its
+chi-square is below the event's pair threshold (strictly less) and, from release 1.1, its ``zs``
+lies in the event's z window: ``|zs| <= PAIR_Z_LIMIT``, with ``|-32768|`` taken as 32768. The
+test is made on the saturated ``zs``, so at a limit of 0x7FFF a pair saturated at +32767 passes
+and one saturated at -32768 does not. At the limit's reset value, 0xFFFF, every pair passes and
+the output is release 1.0's.
 
 The pair arithmetic takes 27 edges from the pair unit's registers (track ``i`` and the read
 register holding track ``j``) to its result registers. All its registers, the reciprocal and the
@@ -928,6 +935,9 @@ flight.
      - shift and saturation giving ``zs``, which is the chi-square's stage 0
    * - 13 to 27
      - chi-square
+   * - 27
+     - z window test (release 1.1): ``zs`` of stage 26 against the event's limit, registered as
+       one flag beside the result
 
 The parallel limit is read in stage 4, so the pair unit holds its descriptor until the pipeline is
 empty.
@@ -949,7 +959,8 @@ Sorter and output
 =================
 
 The sorter keeps an 8-entry list ordered by chi-square, smallest first. A pair result is inserted
-when it is valid, not rejected and below the pair threshold. It goes in front of the first entry
+when it is valid, not rejected, below the pair threshold and, from release 1.1, inside the z
+window. It goes in front of the first entry
 that is empty or has a strictly larger chi-square, so that on equal chi-square the earlier pair in
 walk order stays first. The entry pushed past the eighth is lost, and a pair equal to or worse
 than all eight entries is dropped.
@@ -1009,6 +1020,12 @@ addresses, unaligned ones included, read 0 and ignore writes, without an error. 
      -
      - bit 0 core in reset, bit 1 settings transfer pending or open, bit 2 snapshot open, bit 3
        core holds settings received since its reset
+   * - 0x014
+     - PAIR_Z_LIMIT
+     - rw [15:0]
+     - 0xFFFF
+     - release 1.1: a pair whose ``|zs|`` is above this is not a candidate. Unsigned, in the unit
+       of ``zs`` (10 um). In 1.0 the address is unused
    * - 0x020
      - EVENTS
      - r
@@ -1063,10 +1080,11 @@ addresses, unaligned ones included, read 0 and ignore writes, without an error. 
 The counters count in the core domain from one-bit pulses, which are registered once on their
 way, and wrap at 32 bits. The registers at 0x020 to 0x044 are ``pclk`` copies of the last
 snapshot. The three thresholds have the chi-square format, and the parallel limit the format of
-``den16``.
+``den16``. PAIR_Z_LIMIT is unsigned in the unit of ``zs``, so its values above 0x7FFF pass every
+pair except, at 0x7FFF itself, one saturated at -32768.
 
 Settings crossing
-   The three settings cross to ``clk`` together by a four-phase request and acknowledge
+   The settings (three in 1.0, four from 1.1) cross to ``clk`` together by a four-phase request and acknowledge
    handshake. The ``pclk`` side starts a transfer when the handshake is idle and either a send is
    pending or the core's ``settings_valid``, seen through a synchronizer, is 0. The send flag is
    set by each settings write and by the APB reset, and is cleared by the start. A write that ends
@@ -1091,7 +1109,8 @@ Snapshot crossing
 Core reset status
    The core's synchronized reset is synchronized again to ``pclk`` and shown in STATUS bit 0,
    together with the core's ``settings_valid`` in bit 3. While bit 0 is set, an aligned access to
-   0x000 to 0x00C or to 0x020 to 0x044 ends in its first access cycle with ``pslverr`` = 1. A read
+   0x000 to 0x00C, 0x014 (from 1.1) or 0x020 to 0x044 ends in its first access cycle with
+   ``pslverr`` = 1. A read
    returns 0 and a write is ignored. STATUS reads and accesses to other addresses do not see the
    core's reset.
 
@@ -2173,3 +2192,192 @@ The project's own scripts cover what the sign-off does not measure:
 
 High-fanout registers copied from placed timing are listed in section `Register copies`_ with
 their fanout and slack before and after.
+
+Release 1.1: the pair z window
+==============================
+
+Pairs whose closest-approach z lies far from the luminous region are mostly chance crossings of
+unrelated tracks, and they take sorter entries from real displaced vertices. Release 1.1 adds a
+z window to the candidate rule. It is the only functional change, and it is made as an ECO on
+release 1.0's routed top: 1.0's RTL, constraints, synthesis script and layout scripts stay as they
+are, so that ``make`` still builds 1.0's top, and the change is applied to that layout by a
+script. The tile does not change and keeps its 1.0 layout, views and sign-off run.
+
+Function
+--------
+
+- PAIR_Z_LIMIT at 0x014 (section `APB registers`_) is a fourth setting. A pair is a candidate when
+  it is not rejected, its chi-square is below the pair threshold, and ``|zs| <= PAIR_Z_LIMIT``,
+  with ``|-32768|`` taken as 32768.
+- The test is on the saturated ``zs``. At a limit of 0x7FFF a pair saturated at +32767 passes and
+  one saturated at -32768 does not, and any limit from 0x8000 up passes every pair. A limit of 0
+  still passes pairs with ``zs`` = 0.
+- At the reset value 0xFFFF every pair passes, so with the limit untouched the output is exactly
+  1.0's.
+- No counter changes. A pair outside the window counts in PAIRS only, and REJECTED stays the
+  near-parallel count.
+- A write to 0x014 waits with ``pready`` low while a settings transfer is open, and an access to
+  it ends with ``pslverr`` while the core is in reset, as for the other settings. STATUS bit 1
+  covers it. In 1.0 the address is unused.
+
+Settings path
+-------------
+
+The limit travels with the other three settings, so that an event uses one set of four
+throughout and never a mix of two transfers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 14 38
+
+   * - Register
+     - Bits
+     - Clock
+     - Use
+   * - ``u_apb_regs.z_limit_setting``
+     - 16
+     - ``pclk``
+     - the APB register, reset to 0xFFFF by ``presetn``, behind its own clock gate
+       ``u_z_limit_gate`` like the other settings registers
+   * - ``u_apb_regs.settings_hold[63:48]``
+     - 16
+     - ``pclk``
+     - the held word of the crossing grows from 48 to 64 bits, bits 47 to 0 unchanged
+   * - ``u_apb_regs.pair_z_limit``
+     - 16
+     - ``clk``
+     - the core's settings register, loaded with the other three and listed in the crossing
+   * - ``u_cut.g_entry[b].stored_pair_z_limit``
+     - 2 x 16
+     - ``clk``
+     - the limit of the event in each cut bank, beside the pair threshold
+   * - ``u_pair_unit.pair_z_limit``
+     - 16
+     - ``clk``
+     - the pair unit's descriptor, loaded with the pair threshold
+   * - ``u_pair_unit.u_pair_math.zs_inside``
+     - 1
+     - ``clk``
+     - the window flag of stage 27
+
+The loop controller's descriptor outputs are wires from the core's settings register, so the
+descriptor takes the limit in the same cycle as the other settings. The window test is made in
+stage 27 of the pair arithmetic from ``zs`` as registered in stage 26, a 17-bit magnitude
+compare against the pair unit's descriptor, and its flag is registered beside the result's valid
+and rejected bits. The descriptor cannot change there, because the pair unit loads it only in
+idle, which it reaches after the pipeline has drained. Nothing is added to the reciprocal or the
+chi-square. The flag enters the sorter's insertion condition:
+
+``insert_valid = result_valid && !result_rejected && result_chi2 < pair_threshold && result_inside``
+
+``insert_valid`` is both the enable of the sorter's list clock gate and the condition of its
+entry valid bits, so the change reaches both (Puffin-DTS design review, row 18).
+
+Size
+----
+
+Synthesis of the patched copy with 1.0's script and settings gives 47,387 cells and 11,375
+registers, against 46,802 cells and 11,278 registers for 1.0 (the size check allows 48,000).
+The register lists differ by exactly the 97 flops above. The other 488 cells are synthesis
+choosing differently elsewhere. The ECO does not take them, because it copies only the cones of
+the points that changed.
+
+ECO
+---
+
+The ECO points come from a compare of 1.0's and the patched synthesized netlists
+(``make eco1-points``, ``scripts/eco_points.py``). Every register's next state, clear, preset and
+clock, every clock gate's enable and test pins, every macro input and every output port is a
+compare point. Each point's cone is first simulated on 4,096 random patterns at the cut points
+(ports, register outputs by register name, macro outputs), the same patterns for both netlists.
+A point whose patterns differ, or that one netlist lacks, is an ECO point. Every point that the
+patterns pass is then proved: cones that the two netlists build alike, cell function by cell
+function, are equal, and the z3 solver proves the others. A point that the solver refuses is an
+ECO point. Random patterns alone miss the APB read path, because it differs only when 0x014 is
+read, one address in 4,096.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - ECO points
+     - Count
+   * - added
+     - 391: the 97 registers' next state, clear, preset and clock (388) and the new clock gate's
+       three pins
+   * - changed
+     - 29: the enable of ``u_pair_unit.u_sorter.u_list_gate`` and the next state of
+       ``u_pair_unit.u_sorter.entry_valid[7:0]``, found by simulation, and ``prdata[15:0]``,
+       ``pready``, ``pslverr``, ``settings_send`` and the read gate's enable in ``u_apb_regs``,
+       refused by the solver
+   * - removed
+     - 0
+   * - undecided
+     - 96 partial-product registers of the multipliers in the pair arithmetic and the
+       chi-square, whose RTL the patch does not touch. The solver gives up after 20 s each. They
+       stay as 1.0 has them, and the equivalence of the ECO netlist with the patched RTL proves
+       them
+   * - equal
+     - 47,896
+
+``make eco1-patch`` (``scripts/eco_patch.py``) writes the patch of 1.0's routed netlist. Where a
+point's new function only takes ones away from its old one or only adds ones, the pin keeps its
+old net behind one AND or OR gate with a small term, proved by the solver. Otherwise the point's
+cone is copied from the patched netlist. A cone stops at register outputs, ports and macro
+outputs, and at any net whose simulated patterns equal those of a layout net, which is then
+reused. The solver proves each reused net equal to its layout net, and a match that it refuses
+is copied in the next round. Layout cells that then drive nothing are swept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Patch, before layout
+     - Count
+   * - cells added
+     - 520: 97 scan flops, 1 clock gate, 1 tie cell, 421 logic cells
+   * - layout nets reused, each proved
+     - 88, after six rounds in which the solver refused 100 matches
+   * - pins rewired on layout cells
+     - 29
+   * - layout cells swept
+     - 232
+
+The sorter's clock gate enable takes one AND gate, ``insert_valid`` of 1.0 with
+``zs_inside``. The read path's points differ from 1.0 only when 0x014 is read, which the random
+patterns do not show, so the search for a small term finds none and their cones are copied:
+about 400 cells, with 1.0's read multiplexer swept.
+
+The layout steps run in one session of the router on 1.0's routed database (``make eco1``,
+``flow/eco/eco1.tcl``), with a database saved after each:
+
+1. Patch. Fillers are removed and the patch applied.
+2. Placement. Each new cell starts at the centre of its placed neighbours. Every 1.0 cell is
+   locked while the new ones are legalized.
+3. Scan. Each new flop enters the chain of its clock just ahead of the nearest 1.0 scan flop,
+   which then shifts from it. The chain count does not change.
+4. Clock. Each gated branch that gains sinks gets leaf buffers of its own leaves' size at the
+   depth of the nearest leaf, so that no clock net passes the fanout limit of 8. Where the level
+   above is full, a buffer is added there too. The new APB register's gate is tapped on the
+   ``pclk`` net of its nearest peer gate. Each changed branch's arrivals are reported against
+   1.0's registers of its clock and the port registers' window (2% of the period or 0.3 ns about
+   the mean, whichever is larger) before routing.
+5. Repair. Every 1.0 cell and net that the ECO does not touch is ``dont_touch``, and setup, hold,
+   slew, capacitance and fanout are repaired on the rest.
+6. Routing. The router's incremental global route closes the session of edits, and detailed
+   routing goes on from the wires that are left.
+7. Fill, then the flow's final report, DEF and GDS.
+
+Goals
+-----
+
+The ECO's sign-off configuration bounds the change. The bounds follow from the patch above,
+made from the patched synthesis before the layout steps run:
+
+- cells added at most 640: the patch's 520, one leaf buffer for each 8 new sinks of a branch and
+  one above it where the level is full (20 at most for seven branches), and one repair buffer for
+  each new register (100).
+- cells moved 0, because every 1.0 cell is locked.
+- nets rerouted at most 1,300: twice the patch's new nets, rewired pins and new registers
+  (2 x (520 + 29 + 97)), since each brings about one net of 1.0 that gains or loses a pin or that
+  the router moves aside.
