@@ -15,6 +15,32 @@ and at the top (run record ``signoff_03_clean_checkout``). Setup closed with +0.
 corner and hold with +0.101 ns at the fast corner, and flat timing of the top with the routed
 tiles in place of their views (``make flat-timing``) with +0.397 ns and +0.101 ns.
 
+Release 1.1
+===========
+
+Release 1.1 adds one register, PAIR_Z_LIMIT at 0x014, and the z window to the candidate rule
+(Puffin-DTS specification, section Release 1.1), as an ECO on release 1.0's routed top. For the
+chip nothing else changes: the outline, the pins and their order, the supply straps, the feed
+points, the ports' budgets and the scan chain count are release 1.0's, and the tile keeps its 1.0
+layout and views. What does change:
+
+- Software: PAIR_Z_LIMIT resets to 0xFFFF, at which the block's output is release 1.0's. A write
+  to it waits while a settings transfer is open, and an access ends with ``pslverr`` while the
+  core is in reset, as for the other settings. 0x014 no longer reads 0 as an unused address.
+- Scan: 97 flops join three of the top's chains. The top's ``clk`` chains are 2,703, 2,703, 2,712
+  and 2,759 flops and its ``pclk`` chain 498, so a full load takes 2,759 shift cycles, 110.4 us
+  at 40 ns.
+- Clock: the ECO adds 16 leaf buffers and one clock gate; the tree has 1,978 buffers, and its
+  latency at the registers is 2.563 to 2.818 ns at the slow corner (``make clock-report
+  VARIANT=eco1``).
+- Views: the hand-off's views, netlists and constraints are written from the ECO'd top
+  (``make views handoff LEVEL=puffin_dts VARIANT=eco1``, in ``build/handoff_eco1``), and the view
+  check passes on them.
+
+These figures come from the ECO of run record ``top_18_eco1_pair_z_window``, not from a release
+run. Release 1.1's own ``make signoff`` from a clean checkout has not been run yet, and the
+figures below are release 1.0's until it has.
+
 Outline and layers
 ==================
 

@@ -2368,6 +2368,43 @@ The layout steps run in one session of the router on 1.0's routed database (``ma
    routing goes on from the wires that are left.
 7. Fill, then the flow's final report, DEF and GDS.
 
+Tests
+-----
+
+The sign-off allows twelve bench runs and 1.0 uses all twelve, so the window's cases join existing
+runs of the patched bench (``eco/eco1/bench.patch``). Each case is checked cycle-exact against the
+patched model when its event comes out, and each must be seen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Run
+     - Window cases
+   * - ``+test=settings``
+     - PAIR_Z_LIMIT read back (upper half 0), STATUS bit 1 after a write, a write waiting behind a
+       threshold write; one event each at limits 0, 1, 0x64, 0x1234, 0x7FFF, 0x8000 and 0xFFFF
+       with pairs at ``zs`` = +L and -L, at +(L + 1) and -(L + 1), and saturated at +32767 and
+       -32768; at a limit of 100 a pair (chi-square 50, ``zs`` 500) outside the window behind a
+       better-placed pair (80, 10) inside it; limits written while events wait at the output and
+       in the middle of an input event, each event matching exactly one settings transfer. The
+       probe of an unused address moves from 0x014 to 0x800
+   * - ``+test=core_reset``
+     - a write and a read of 0x014 during the core reset end with ``pslverr``, and so does a write
+       in the first cycle after it; the events after the reset use the limit of 300
+   * - ``+test=apb_reset``
+     - a read of 0x014 in the first cycle after the APB reset returns 0xFFFF, with a limit of 100
+       in transfer when the reset came
+   * - ``+test=random`` (seeds 1 and 2)
+     - a random limit in each round, from a random source of its own so that 1.0's traffic is
+       unchanged; a run fails if no pair falls outside the window
+
+``make eco1-mutants`` applies ten mutants of the changed logic (``tests/cases/eco1_mutant_*.patch``)
+to copies of the patched sources and runs the bench on each: the window dropped from the sorter's
+gate or applied to the valid bits only, ``<`` in place of ``<=``, -32768 taken as passing or as
+32767, the limit taken from the core's register or from the cut's hand-off port instead of the
+event's descriptor, a reset value of 0x7FFF, and 0x014 left out of the wait set or the error set.
+
 Goals
 -----
 

@@ -15,13 +15,23 @@ the release run's layout.
 
 ## Status
 
-**Release 1.0 is commit `e84aa6b`, signed off at both levels.** `make signoff` from a clean
-checkout of `e84aa6b` (record `signoff_03_clean_checkout`) rebuilt both levels to GDS and gave
+**Release 1.0 is commit `e84aa6b` (tag `v1.0`), signed off at both levels.** `make signoff` from a
+clean checkout of `e84aa6b` (record `signoff_03_clean_checkout`) rebuilt both levels to GDS and gave
 SIGNOFF PASS at the tile and at the top, and all 18 steps of the run passed. It
-took 3 h 36 min. The figures below come from that run unless the row names another record. One item
+took 3 h 36 min. The table below comes from that run unless the row names another record. One item
 is open, the top's global-route overflow, and stands in `signoff/pending`, so the sign-off
 command's release bars (`--release`) were not run. The [release notes](doc/release_notes.rst) say
 what 1.0 contains, what was run for it and what was not.
+
+**Release 1.1, the pair z window, is built but not yet signed off.** It adds PAIR_Z_LIMIT at 0x014
+and the z window to the candidate rule (specification, section Release 1.1) as an ECO on 1.0's
+routed top: 1.0's RTL and scripts stay as they are, the change is a patch in `eco/eco1/`, and
+`make eco1 LEVEL=puffin_dts` applies it to 1.0's layout. Record `top_18_eco1_pair_z_window` has the
+ECO on this tree's build: 1.0's top DEF rebuilt byte for byte, 591 cells added, 232 swept, none of
+1.0's moved, setup +0.398 ns and hold +0.080 ns at sign-off, and the sign-off's checks of
+`puffin_dts_eco1` run in two parts (layout and function) with the results listed there. The clean
+`make signoff` of 1.1, which the release needs, has not been run; the README's table stays
+1.0's until it has.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -69,10 +79,16 @@ Open:
 - The loop phase's copy in the top gained no slack on the release layout (its worst bit lost
   0.15 ns, with over 2 ns to spare); it stays in 1.0 (specification, section Register copies).
 - The size against the first estimate of about 88,000: the corrected plan of 142,648 stands.
-- Three of the top's control mutants survive (`stall_room`, `current_copy_open` and
-  `stage_b_valid` in the cut's room check). Record `function_01_coverage_mutants` explains each: a
-  state that four tiles never reach, a register whose missing reset no port shows, and a
-  one-cycle shift that the interface leaves free.
+- Three of the top's control mutants survive in the sign-off's draw (`stall_room`,
+  `current_copy_open` and `stage_b_valid` in the cut's room check). Record
+  `function_01_coverage_mutants` explains each. `stall_room` is now caught by `make six-tiles-mutant`,
+  a run of the bench at six tiles outside the sign-off's bench, in CI.
+- Release 1.1: its clean `make signoff` run, the records of that run, `runs/signoff.csv`'s
+  `puffin_dts_eco1` row, the release notes 1.1 and the tag `v1.1` are still to come. The ECO's
+  compare leaves 96 multiplier partial-product registers undecided by its solver; they stay as in
+  1.0, and the equivalence checks of the ECO netlist prove them. The APB read path's change is
+  copied whole (about 400 cells) where a term of a few gates would do, because random patterns
+  do not show where it differs.
 
 ## Using it
 
@@ -86,8 +102,9 @@ simulation and equivalence tools, their versions and the step each runs are list
   by stage in `build/LEVEL/`. The top reads the tile's views from `make views LEVEL=puffin_tile`.
 - `make size-table LEVEL=puffin_tile|puffin_dts` counts the synthesized level by unit, with the
   planned placed cells and a review of constant, unread and equal registers.
-- `.ci/run` is the test command. It installs what is missing and runs `scripts/ci.sh` in two lanes
-  side by side: the top's function checks with coverage and mutants at 8 threads, and at 4 threads
+- `.ci/run` is the test command. It installs what is missing and runs `scripts/ci.sh` in three lanes
+  side by side: release 1.1's patch and its patched copy's bench at 3 threads, the top's function
+  checks with coverage and mutants at 8 threads, and at 4 threads
   the tile's function checks, the tile through placement with its floorplan targets, equivalence
   and early constraint checks, the four-state reset simulations, the top through placement with
   its floorplan targets, and bad inputs that must fail (floorplan settings, the size table, the
@@ -102,10 +119,20 @@ simulation and equivalence tools, their versions and the step each runs are list
   clock gate's registers, the ungated registers, the SRAMs and the tiles): buffers, levels and
   latency at the slow corner, with the path to the latest register. `CLOCK_REPORT_ODB`, `_SDC` and
   `_SPEF` point it at another stage; without a SPEF it estimates the wires.
-- `make signoff` rebuilds both levels to GDS, runs the sign-off command on each with `--record`,
-  tile first, the project's own checks, the hand-off and its view check
-  (`scripts/signoff_all.sh`). `LEVELS=puffin_dts` goes on from the top when the tile's results are
-  in `build/`.
+- `make signoff` is release 1.1's run (`scripts/signoff_all.sh`): it rebuilds the tile and 1.0's
+  top to GDS, checks the top's DEF against release 1.0's, makes the ECO, runs the sign-off command
+  with `--record` on `puffin_tile` and `puffin_dts_eco1`, the project's own checks on the tile and
+  on the ECO'd top, the window's mutants, the hand-off from the ECO'd top and its view check.
+  `LEVELS="puffin_tile puffin_dts"` signs off 1.0's top instead; 1.0 itself builds from its tag.
+- Release 1.1: `make eco1-src` applies `eco/eco1/*.patch` to a copy of the RTL, model and benches
+  in `build/eco1/src`; `make eco1-synth|eco1-points|eco1-patch|eco1-layout|eco1-finish|eco1-verify
+  LEVEL=puffin_dts`, or `make eco1` for all of them, synthesize it, find the ECO points, patch 1.0's
+  routed top and check the result against the patched synthesis (`flow/eco/`,
+  `scripts/eco_*.py`). The project's checks take `VARIANT=eco1` to run on the ECO'd top
+  (`scripts/eco1_checks.sh` runs them all), and `make eco1-mutants` runs the window's own mutants
+  (`tests/cases/eco1_mutant_*.patch`) through the patched bench.
+- `make six-tiles` runs the top bench's stall run at six tiles, where the loop holds for cut room,
+  and `make six-tiles-mutant` shows it catch the `stall_room` mutant.
 - `make fanout-report` lists high-fanout registers with their loads and slack on the placed level,
   and `make clone-table CLONE_BEFORE=<results of a build without copies>` the RTL's register
   copies against their originals on the routed level.
