@@ -318,3 +318,16 @@ corner (hold), in func mode unless the row says otherwise.
      - top 4 tracks over the adjusted capacity on 4 edges, none short of tracks
      - 0 router violations, DRC clean at both levels
      - tile 345,266, top 1,176,700 (own cells)
+   * - ``top_18_eco1_pair_z_window``
+     - top, release 1.1
+     - ECO on 1.0's routed top (trial D): 591 cells added, 232 swept, none of 1.0's moved; sign-off
+       of ``puffin_dts_eco1`` in three parts, not a release run; goal nets rerouted missed (1,422
+       against 1,300)
+     - +0.398
+     - 0
+     - +0.080
+     - incremental route: 15 after the first pass, none after rerouting; 1.0's 4 on 4 edges
+       remain
+     - 0 router violations, DRC clean (sign-off's deck)
+     - 1,185,375 (1.0: 1,176,700)
+

@@ -29,7 +29,8 @@ routed top: 1.0's RTL and scripts stay as they are, the change is a patch in `ec
 `make eco1 LEVEL=puffin_dts` applies it to 1.0's layout. Record `top_18_eco1_pair_z_window` has the
 ECO on this tree's build: 1.0's top DEF rebuilt byte for byte, 591 cells added, 232 swept, none of
 1.0's moved, setup +0.398 ns and hold +0.080 ns at sign-off, and the sign-off's checks of
-`puffin_dts_eco1` run in two parts (layout and function) with the results listed there. The clean
+`puffin_dts_eco1` run in three parts (layout, function, and LVS with levels after the tile's own
+run): every check passed but the goal on nets rerouted (1,422 against 1,300). The clean
 `make signoff` of 1.1, which the release needs, has not been run; the README's table stays
 1.0's until it has.
 
@@ -88,7 +89,10 @@ Open:
   compare leaves 96 multiplier partial-product registers undecided by its solver; they stay as in
   1.0, and the equivalence checks of the ECO netlist prove them. The APB read path's change is
   copied whole (about 400 cells) where a term of a few gates would do, because random patterns
-  do not show where it differs.
+  do not show where it differs. Partly for that, the ECO rerouted 1,422 nets against its bound
+  of 1,300, set from the patch before the layout ran; the miss stands in `signoff/pending`
+  (`puffin_dts_eco1:goals:nets_rerouted`), so 1.1's sign-off would end OPEN until the patch is
+  smaller.
 
 ## Using it
 
