@@ -337,9 +337,26 @@ class Simulator:
         self.held = held or {}
         self.values = {}
         self.functions = {}
+        self.extra = []
 
     def source(self, name):
-        return pattern(name, self.width, self.seed)
+        value = pattern(name, self.width, self.seed)
+        if self.extra:
+            symbol = smt_symbol("source", name)
+            for index, assignment in enumerate(self.extra):
+                bit = assignment.get(symbol)
+                if bit is None:
+                    bit = pattern(name, 1, f"{self.seed}:extra:{index}")
+                value |= int(bit) << (self.width + index)
+        return value
+
+    def add_pattern(self, assignment):
+        """One more pattern above the random ones: the sources named in the
+        assignment (by their SMT symbols) take its values, the others random
+        ones. Every value is computed again."""
+        self.extra.append(assignment)
+        self.ones = (1 << (self.width + len(self.extra))) - 1
+        self.values = {}
 
     def function(self, master, pin):
         key = (master, pin)
@@ -463,6 +480,15 @@ def smt_cone(design, root, held, tag, lines, seen):
         lines.append(f"(define-fun {symbol} () Bool {expression})")
         seen.add((tag, net))
         stack.pop()
+
+
+def smt_model(text):
+    """The sources' values in the solver's model after a sat answer, by SMT
+    symbol."""
+    model = {}
+    for symbol, value in re.findall(r"\(define-fun (\|source:[^|]*\|) \(\) Bool\s+(true|false)\)", text):
+        model[symbol] = value == "true"
+    return model
 
 
 def smt_symbol(tag, name):

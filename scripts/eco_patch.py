@@ -11,7 +11,7 @@ import subprocess
 import sys
 import tempfile
 
-from eco_netlist import Design, Netlist, Simulator, fail, read_liberty, register_name, smt_cone, smt_symbol
+from eco_netlist import Design, Netlist, Simulator, fail, read_liberty, register_name, smt_cone, smt_model, smt_symbol
 
 
 def register_index(design):
@@ -44,6 +44,8 @@ class Patch:
         self.held = {name: int(value) for name, value in (item.split("=") for item in args.hold)}
         self.solver = args.solver
         self.decompose_points = not args.no_decompose
+        self.counterexamples = args.counterexamples
+        self.patterns_added = 0
         self.reset()
 
     def reset(self):
@@ -266,11 +268,272 @@ class Patch:
     def patch_pin(self, instance, pin, new_net):
         old_net = self.old.net_of(instance, pin)
         if old_net is not None and self.decompose_points:
-            built = self.decompose(old_net, new_net)
+            built = self.cube_patch(old_net, new_net)
+            if built is None:
+                built = self.decompose(old_net, new_net)
             if built is not None:
                 self.rewire(instance, pin, built)
                 return
         self.rewire(instance, pin, self.layout_net(new_net))
+
+    # CUBES
+    # Where a point differs from the layout only on inputs that one product
+    # of ports and register states holds (a read or a write of one new
+    # address, a pair outside the window), the pin keeps its old net and the
+    # product selects the new value there:
+    #   new only adds ones:     old | (product & new')
+    #   new only removes ones:  old & ~(product & ~new')
+    #   both:                   product ? new' : old
+    # new' is the new cone with the product's sources set to their values in
+    # it, evaluated cell by cell, which leaves little of it. The solver finds
+    # the product: a source is in it when the difference is unsatisfiable with
+    # the source at the other value.
+    def cube_patch(self, old_net, new_net):
+        lines, seen = [], set()
+        smt_cone(self.new, new_net, {}, "new", lines, seen)
+        smt_cone(self.old, old_net, self.held, "layout", lines, seen)
+        sources = [line.split()[1] for line in lines if line.startswith("(declare-const ")]
+        new, old = smt_symbol("new", new_net), smt_symbol("layout", old_net)
+        answers = self.solve(lines, [f"(and {new} (not {old}))", f"(and {old} (not {new}))"])
+        if answers == ["sat", "unsat"]:
+            operator, difference = "or", f"(and {new} (not {old}))"
+        elif answers == ["unsat", "sat"]:
+            operator, difference = "and", f"(and {old} (not {new}))"
+        elif answers == ["sat", "sat"]:
+            operator, difference = "mux", f"(not (= {new} {old}))"
+        else:
+            return None
+        queries = []
+        for symbol in sources:
+            queries += [f"(and {difference} {symbol})", f"(and {difference} (not {symbol}))"]
+        answers = self.solve(lines, queries)
+        cube = []
+        for index, symbol in enumerate(sources):
+            high, low = answers[2 * index], answers[2 * index + 1]
+            if high == "unsat" and low == "unsat":
+                fail(f"the difference at {new_net} is sat and unsat at once")
+            if high == "unsat":
+                cube.append((symbol, False))
+            elif low == "unsat":
+                cube.append((symbol, True))
+        if not cube:
+            return None
+        literals, ports = [], []
+        for symbol, value in cube:
+            literal = self.source_net(symbol[len("|source:"):-1])
+            if literal is None:
+                return None
+            net, inverted = literal
+            literals.append((net, value != inverted))
+            if symbol.startswith("|source:port:"):
+                ports.append(literals[-1])
+        fixed = {symbol: value for symbol, value in cube}
+        # Built once on trial, and kept only if it takes fewer cells than the
+        # copy of the whole cone (parts shared with earlier points are free).
+        saved = (self.instances, self.nets, self.memo, self.counter, self.reused, self.cost_memo)
+        self.instances, self.nets, self.memo = list(self.instances), list(self.nets), dict(self.memo)
+        self.reused = list(self.reused)
+        before = len(self.instances)
+        self.build_cube(old_net, new_net, operator, literals, ports, fixed)
+        cells = len(self.instances) - before
+        self.instances, self.nets, self.memo, self.counter, self.reused, self.cost_memo = saved
+        if cells >= self.cost(new_net) + 1:
+            return None
+        result = self.build_cube(old_net, new_net, operator, literals, ports, fixed)
+        self.decomposed.append((new_net, old_net, operator, "product",
+                                [f"{symbol[len('|source:'):-1]}={int(value)}" for symbol, value in cube]))
+        return result
+
+    def build_cube(self, old_net, new_net, operator, literals, ports, fixed):
+        restricted = self.evaluate(new_net, fixed)
+        others = sorted(item for item in literals if item not in ports)
+        parts = [self.product(sorted(ports)), self.product(others)]
+        select = self.product([(net, True) for net in parts if net is not None])
+        result = self.new_name("net")
+        self.nets.append(result)
+        cell = self.new_name("cell")
+        if operator == "mux":
+            value = self.net_of_value(restricted)
+            self.instances.append((cell, "sg13g2_mux2_1", {"A0": old_net, "A1": value, "S": select, "X": result}))
+        elif operator == "or":
+            term = select if restricted == ("const", 1) else self.product([(select, True), (self.net_of_value(restricted), True)])
+            self.instances.append((cell, "sg13g2_or2_1", {"A": old_net, "B": term, "X": result}))
+        else:
+            term = select if restricted == ("const", 0) else self.product([(select, True), (self.net_of_value(restricted), False)])
+            self.instances.append((cell, "sg13g2_nor2b_1", {"A": term, "B_N": old_net, "Y": result}))
+        return result
+
+    def net_of_value(self, value):
+        if value[0] == "const":
+            return self.constant(str(value[1]))
+        return value[1]
+
+    def evaluate(self, net, fixed):
+        """The new netlist's net with the sources in fixed (SMT symbol: value)
+        held: ("const", 0 or 1) or ("net", layout net). Cells whose inputs
+        change are copied, or left out where the held inputs decide them."""
+        return self.evaluate_affected(net, fixed)[0]
+
+    def evaluate_affected(self, net, fixed):
+        key = ("evaluate", net, tuple(sorted(fixed.items())))
+        if key in self.memo:
+            return self.memo[key]
+        simulator = self.new_sim
+        cut = simulator.cut_point(net)
+        if cut is not None:
+            source = {"port": lambda c: "port:" + c[1], "register": lambda c: c[1]}.get(cut[0], lambda c: None)(cut)
+            symbol = smt_symbol("source", source) if source else None
+            if cut[0] == "const":
+                result = (("const", int(cut[1])), False)
+            elif symbol in fixed:
+                value = fixed[symbol]
+                if cut[0] == "register" and cut[2]:
+                    value = not value
+                result = (("const", int(value)), True)
+            else:
+                result = (("net", self.layout_net(net)), False)
+            self.memo[key] = result
+            return result
+        instance = self.new.netlist.instances[self.new.driver[net][0]]
+        pin = self.new.driver[net][1]
+        cell = self.cells[instance.master]
+        inputs = {p: self.new.net_of(instance, p) for p in cell.inputs}
+        evaluated = {p: self.evaluate_affected(n, fixed) for p, n in inputs.items() if n is not None}
+        if not any(affected for _, affected in evaluated.values()):
+            result = (("net", self.layout_net(net)), False)
+            self.memo[key] = result
+            return result
+        values = {p: (evaluated[p][0] if p in evaluated else ("const", 0)) for p in inputs}
+        free = sorted({v[1] for v in values.values() if v[0] == "net"})
+        width = 1 << len(free)
+        ones = (1 << width) - 1
+        columns = {}
+        for index, name in enumerate(free):
+            columns[name] = sum(1 << row for row in range(width) if row >> index & 1)
+        operands = {p: (columns[v[1]] if v[0] == "net" else (ones if v[1] else 0)) for p, v in values.items()}
+        output = simulator.function(instance.master, pin)(operands, ones) & ones
+        if output in (0, ones):
+            result = ("const", int(output == ones))
+        elif output in columns.values():
+            result = ("net", next(name for name, column in columns.items() if column == output))
+        elif (~output & ones) in columns.values():
+            name = next(name for name, column in columns.items() if column == ~output & ones)
+            result = ("net", self.product([(name, False)]))
+        else:
+            out = self.new_name("net")
+            self.nets.append(out)
+            pins = {pin: out}
+            for p, v in values.items():
+                pins[p] = v[1] if v[0] == "net" else self.constant(str(v[1]))
+            self.instances.append((self.new_name("cell"), instance.master, pins))
+            result = ("net", out)
+        self.memo[key] = (result, True)
+        return self.memo[key]
+
+    def solve(self, lines, queries):
+        text = list(lines)
+        for query in queries:
+            text += ["(push 1)", f"(assert {query})", "(check-sat)", "(pop 1)"]
+        with tempfile.NamedTemporaryFile("w", suffix=".smt2", delete=False) as handle:
+            handle.write("\n".join(text) + "\n")
+            path = handle.name
+        try:
+            result = subprocess.run([self.solver, path], capture_output=True, text=True, timeout=600)
+        finally:
+            os.unlink(path)
+        answers = result.stdout.split()
+        if len(answers) != len(queries) or any(a not in ("sat", "unsat") for a in answers):
+            fail(f"the solver gave {len(answers)} answers for {len(queries)} queries: {result.stdout[:200]} {result.stderr[:200]}")
+        return answers
+
+    def source_net(self, source):
+        """The layout net of a port or a register's state, and whether it is
+        inverted; None for other sources."""
+        kind, name = source.split(":", 1)
+        if kind == "port":
+            if name in self.held:
+                return None
+            net = self.buffered_port(name)
+            return (net, False) if net is not None else None
+        if kind != "reg":
+            return None
+        layout = self.old_registers.get(name)
+        if layout is not None:
+            cell = self.cells[layout.master]
+            for pin, function in sorted(cell.outputs.items(), key=lambda item: item[1] != "state"):
+                net = self.old.net_of(layout, pin)
+                if net is not None and function in ("state", "state_n"):
+                    return net, function == "state_n"
+            return None
+        new = self.new_registers.get(name)
+        if new is None:
+            return None
+        outputs = self.add_register(new)
+        cell = self.cells[new.master]
+        for pin in sorted(outputs, key=lambda p: cell.outputs[p] != "state"):
+            if cell.outputs[pin] in ("state", "state_n"):
+                return outputs[pin], cell.outputs[pin] == "state_n"
+        return None
+
+    def buffered_port(self, name):
+        """The output of an input port's buffer in the layout, so that new
+        loads sit behind it; None if the port has no buffer."""
+        net = port_net(self.old, name)
+        for instance_name, _ in sorted(self.old.loads.get(net, [])):
+            instance = self.old.netlist.instances[instance_name]
+            cell = self.cells[instance.master]
+            if self.old.kind(instance) != "logic" or len(cell.inputs) != 1:
+                continue
+            for pin, function in cell.outputs.items():
+                if function == cell.inputs[0] and self.old.net_of(instance, pin) is not None:
+                    return self.old.net_of(instance, pin)
+        return None
+
+    def product(self, literals):
+        """One net that is the AND of the literals (net, value), built from
+        inverters and AND gates of up to four inputs, shared between points."""
+        if not literals:
+            return None
+        key = ("product", frozenset(literals))
+        if key in self.memo:
+            return self.memo[key]
+        # A product already built from some of the literals is reused.
+        built = [k for k in self.memo.get(("products",), ()) if len(k[1]) >= 2 and k[1] < key[1]]
+        if built:
+            largest = max(built, key=lambda k: (len(k[1]), sorted(k[1])))
+            rest = sorted(key[1] - largest[1])
+            result = self.product([(self.memo[largest], True), (self.product(rest), True)])
+            self.memo[key] = result
+            self.memo[("products",)] = self.memo.get(("products",), ()) + (key,)
+            return result
+        nets = []
+        for net, value in literals:
+            if value:
+                nets.append(net)
+            else:
+                inverse = ("inverse", net)
+                if inverse not in self.memo:
+                    out = self.new_name("net")
+                    self.nets.append(out)
+                    self.instances.append((self.new_name("cell"), "sg13g2_inv_1", {"A": net, "Y": out}))
+                    self.memo[inverse] = out
+                nets.append(self.memo[inverse])
+        while len(nets) > 1:
+            merged = []
+            for start in range(0, len(nets), 4):
+                group = nets[start:start + 4]
+                if len(group) == 1:
+                    merged.append(group[0])
+                    continue
+                out = self.new_name("net")
+                self.nets.append(out)
+                master = {2: "sg13g2_and2_1", 3: "sg13g2_and3_1", 4: "sg13g2_and4_1"}[len(group)]
+                self.instances.append((self.new_name("cell"), master, dict(zip("ABCD", group), X=out)))
+                merged.append(out)
+            nets = merged
+        self.memo[key] = nets[0]
+        self.memo[("products",)] = self.memo.get(("products",), ()) + (key,)
+        return nets[0]
 
     def cone_nets(self, root, limit=600):
         nets, queue, seen = [], [root], {root}
@@ -309,7 +572,31 @@ class Patch:
         self.cost_memo[net] = result
         return result
 
+    # Random patterns seldom reach the few inputs where a point changes (a
+    # read of one new address), and then no small term shows. Each term that
+    # the solver refuses gives its counterexample as one more pattern to both
+    # simulations, and the search runs again, up to --counterexamples times a
+    # point.
     def decompose(self, old_net, new_net):
+        for _ in range(self.counterexamples + 1):
+            found = self.find_term(old_net, new_net)
+            if found is None:
+                return None
+            operator, nets, shape = found
+            model = self.prove_decomposition(old_net, new_net, operator, nets, shape)
+            if model is None:
+                return self.build_term(old_net, new_net, operator, nets, shape)
+            self.add_pattern(model)
+        return None
+
+    def add_pattern(self, model):
+        self.new_sim.add_pattern(model)
+        self.old_sim.add_pattern(model)
+        self.patterns_added += 1
+        self.cost_memo = {}
+        self.index_layout()
+
+    def find_term(self, old_net, new_net):
         ones = self.new_sim.ones
         old = self.old_sim.value(old_net)
         new = self.new_sim.value(new_net)
@@ -339,8 +626,9 @@ class Patch:
         term_cost, nets, shape = min(terms, key=lambda item: (item[0], item[1]))
         if term_cost + 1 >= self.cost(new_net):
             return None
-        if not self.prove_decomposition(old_net, new_net, operator, nets, shape):
-            return None
+        return operator, nets, shape
+
+    def build_term(self, old_net, new_net, operator, nets, shape):
         sources = [self.layout_net(n) for n in nets]
         if shape == "buf":
             term = sources[0]
@@ -359,6 +647,8 @@ class Patch:
         return result
 
     def prove_decomposition(self, old_net, new_net, operator, nets, shape):
+        """None when the solver proves the decomposition; otherwise the
+        sources' values of its counterexample."""
         lines, seen = [], set()
         smt_cone(self.new, new_net, {}, "new", lines, seen)
         smt_cone(self.old, old_net, self.held, "layout", lines, seen)
@@ -368,6 +658,7 @@ class Patch:
         term = {"buf": symbols[0], "inv": f"(not {symbols[0]})", "and": f"(and {' '.join(symbols)})"}[shape]
         lines.append(f"(assert (not (= {smt_symbol('new', new_net)} ({operator} {smt_symbol('layout', old_net)} {term}))))")
         lines.append("(check-sat)")
+        lines.append("(get-model)")
         with tempfile.NamedTemporaryFile("w", suffix=".smt2", delete=False) as handle:
             handle.write("\n".join(lines) + "\n")
             path = handle.name
@@ -375,7 +666,15 @@ class Patch:
             result = subprocess.run([self.solver, path], capture_output=True, text=True, timeout=600)
         finally:
             os.unlink(path)
-        return result.stdout.split() == ["unsat"]
+        answer = result.stdout.split()[:1]
+        if answer == ["unsat"]:
+            return None
+        if answer != ["sat"]:
+            fail(f"the solver gave no answer on a decomposition of {new_net}: {result.stdout[:200]} {result.stderr[:200]}")
+        model = smt_model(result.stdout)
+        if not model:
+            fail(f"the solver's counterexample for {new_net} names no source")
+        return model
 
     def rewire(self, instance, pin, net):
         old = self.old.net_of(instance, pin) if "[" not in pin else None
@@ -476,6 +775,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--solver", default="z3")
     parser.add_argument("--no-decompose", action="store_true", help="copy every changed point's whole cone")
+    parser.add_argument("--counterexamples", type=int, default=16,
+                        help="patterns that a point may add from the solver's counterexamples")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--json", required=True)
     parser.add_argument("--smt", required=True)
@@ -510,6 +811,7 @@ def main():
     print(f"cells added: {len(added)} ({len(registers)} registers), cells removed: {len(removed)}")
     print(f"layout nets reused: {len(patch.reused)}, proved equal: {proved}")
     print(f"pins rewired: {len(patch.rewired)}, {len(patch.decomposed)} of them behind one gate on the old net")
+    print(f"patterns from the solver's counterexamples: {patch.patterns_added}")
     for new_net, old_net, operator, shape, nets in patch.decomposed:
         print(f"  {old_net} {operator} {shape}({', '.join(nets)})")
     masters = {}
