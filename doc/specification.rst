@@ -2320,13 +2320,31 @@ read, one address in 4,096.
    * - equal
      - 47,896
 
-``make eco1-patch`` (``scripts/eco_patch.py``) writes the patch of 1.0's routed netlist. Where a
-point's new function only takes ones away from its old one or only adds ones, the pin keeps its
-old net behind one AND or OR gate with a small term, proved by the solver. Otherwise the point's
-cone is copied from the patched netlist. A cone stops at register outputs, ports and macro
-outputs, and at any net whose simulated patterns equal those of a layout net, which is then
-reused. The solver proves each reused net equal to its layout net, and a match that it refuses
-is copied in the next round. Layout cells that then drive nothing are swept.
+``make eco1-patch`` (``scripts/eco_patch.py``) writes the patch of 1.0's routed netlist. For each
+changed point the z3 solver first tells in which direction the point differs from 1.0 (the new
+function only adds ones, only takes ones away, or both) and which product of ports and register
+states holds wherever it differs: a source belongs to the product when the difference is
+unsatisfiable with that source at its other value. The pin then keeps its old net, and the
+product selects the new value there:
+
+- only adds ones: old OR (product AND new'),
+- only takes ones away: old AND NOT (product AND NOT new'),
+- both: a multiplexer, new' where the product holds and old elsewhere,
+
+where new' is the point's new cone with the product's sources held at their values in it,
+evaluated cell by cell: a cell that the held inputs decide is left out, and the rest of the cone
+is copied. The product is built of inverters and AND gates on the port buffers' outputs and the
+register outputs, and a product already built for an earlier point from some of the same
+literals is reused. The whole term is built on trial and kept only if it takes fewer cells than
+a copy of the point's cone. Otherwise a search on the simulated patterns looks for a term of one
+or two nets of the new cone to put behind an AND or OR gate on the old net; each term that the
+solver refuses adds its counterexample to both netlists' patterns, up to 16 a point. A point
+that neither serves has its cone copied from the patched netlist. A cone stops at register
+outputs, ports and macro outputs, and at any net whose simulated patterns equal those of a
+layout net, which is then reused. The solver proves each reused net equal to its layout net, and
+a match that it refuses is copied in the next round. Layout cells that then drive nothing are
+swept. The ECO netlist is then proved against the patched synthesis at every compare point
+(``make eco1-verify``).
 
 .. list-table::
    :header-rows: 1
@@ -2335,18 +2353,23 @@ is copied in the next round. Layout cells that then drive nothing are swept.
    * - Patch, before layout
      - Count
    * - cells added
-     - 520: 97 scan flops, 1 clock gate, 1 tie cell, 421 logic cells
+     - 404: 97 scan flops, 1 clock gate, 1 tie cell, 305 logic cells, most of them the new
+       registers' own input multiplexers
    * - layout nets reused, each proved
-     - 88, after six rounds in which the solver refused 100 matches
+     - 90, after three rounds in which the solver refused 27 matches
    * - pins rewired on layout cells
-     - 29
+     - 29, 27 of them behind one gate on their old net
    * - layout cells swept
-     - 232
+     - 3
 
-The sorter's clock gate enable takes one AND gate, ``insert_valid`` of 1.0 with
-``zs_inside``. The read path's points differ from 1.0 only when 0x014 is read, which the random
-patterns do not show, so the search for a small term finds none and their cones are copied:
-about 400 cells, with 1.0's read multiplexer swept.
+The sorter's clock gate enable takes one AND gate, ``insert_valid`` of 1.0 with ``zs_inside``.
+``entry_valid[7:2]`` each take a multiplexer selected by the product ``valid_pipe[27] AND NOT
+rejected_pipe[27] AND NOT zs_inside``. ``prdata[15:0]`` each take an OR gate with the product of
+the decode of a read of 0x014, the core's reset state and the bit of ``z_limit_setting``, whose
+address part is shared; ``pready``, ``pslverr``, ``settings_send`` and the read gate's enable
+take the same decode with their own conditions. ``entry_valid[1:0]`` are copied, being smaller
+so. The first patch, before products were used, copied the read path whole: 520 cells, with 232
+of 1.0's swept.
 
 The layout steps run in one session of the router on 1.0's routed database (``make eco1``,
 ``flow/eco/eco1.tcl``), with a database saved after each:
@@ -2408,8 +2431,9 @@ event's descriptor, a reset value of 0x7FFF, and 0x014 left out of the wait set 
 Goals
 -----
 
-The ECO's sign-off configuration bounds the change. The bounds follow from the patch above,
-made from the patched synthesis before the layout steps run:
+The ECO's sign-off configuration bounds the change. The bounds were set from the first patch,
+made from the patched synthesis before the layout steps ran (520 cells, copying the read path
+whole), and are kept for the smaller patch above:
 
 - cells added at most 640: the patch's 520, one leaf buffer for each 8 new sinks of a branch and
   one above it where the level is full (20 at most for seven branches), and one repair buffer for

@@ -331,3 +331,14 @@ corner (hold), in func mode unless the row says otherwise.
      - 0 router violations, DRC clean (sign-off's deck)
      - 1,185,375 (1.0: 1,176,700)
 
+   * - ``top_19_eco1_products``
+     - top, release 1.1
+     - ECO with products that select the new value (trial E): patch 404 cells, 3 swept; 499 cells
+       added, none of 1.0's moved, 946 nets rerouted against 1,300; sign-off checks by --only
+     - +0.398
+     - 0
+     - +0.087
+     - incremental route: 7 edges 8 tracks over after rerouting, all with free tracks; 1.0's
+       4 on 4 edges remain
+     - 0 router violations
+     - not read
