@@ -342,3 +342,15 @@ corner (hold), in func mode unless the row says otherwise.
        4 on 4 edges remain
      - 0 router violations
      - not read
+   * - ``signoff_04_clean_checkout``
+     - tile, top release 1.1
+     - make signoff from a clean checkout of ``d515000`` (release 1.1): 1.0's top DEF rebuilt byte
+       for byte, the ECO (499 cells added, 3 removed, none moved, 946 nets rerouted), SIGNOFF PASS
+       at the tile and at ``puffin_dts_eco1``, 22 steps passed
+     - tile +0.587, ECO'd top +0.398, flat +0.397
+     - 0
+     - tile +0.056, ECO'd top +0.087, flat +0.090
+     - 1.0's 4 tracks on 4 edges; the ECO's incremental route 8 tracks on 7 edges, all with free
+       tracks
+     - 0 router violations, DRC clean at both levels
+     - tile 345,266, ECO'd top 1,186,452 (own cells)

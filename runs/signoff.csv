@@ -14,6 +14,21 @@ puffin_dts,setup_slack_ns,0.397866
 puffin_dts,synth_cells,46802
 puffin_dts,timed_endpoints,49356
 puffin_dts,wire_length_um,3.7702e+06
+puffin_dts_eco1,bench_event_cycles,1020
+puffin_dts_eco1,bench_stall_cycles,552
+puffin_dts_eco1,cell_area_um2,1.18645e+06
+puffin_dts_eco1,core_area_um2,4.99054e+06
+puffin_dts_eco1,die_area_um2,5.0882e+06
+puffin_dts_eco1,excepted_endpoints,3058
+puffin_dts_eco1,exceptions,10
+puffin_dts_eco1,hold_slack_ns,0.086841
+puffin_dts_eco1,max_delays_ns,68.316
+puffin_dts_eco1,period_ns,8.316
+puffin_dts_eco1,power_mw,168.796
+puffin_dts_eco1,setup_slack_ns,0.397866
+puffin_dts_eco1,synth_cells,47387
+puffin_dts_eco1,timed_endpoints,49778
+puffin_dts_eco1,wire_length_um,3.84207e+06
 puffin_tile,bench_tile_latency,16
 puffin_tile,cell_area_um2,345266
 puffin_tile,core_area_um2,534432

@@ -1,5 +1,5 @@
 Top, release 1.1: a smaller patch, with products that select the new value
-=========================================================================
+==========================================================================
 
 Record ``top_18_eco1_pair_z_window`` ended with the ECO's goal on nets rerouted missed: 1,422
 against the bound of 1,300. The cause was the patch. The APB read path's 20 changed points differ
