@@ -27,19 +27,19 @@ layout and views. What does change:
 - Software: PAIR_Z_LIMIT resets to 0xFFFF, at which the block's output is release 1.0's. A write
   to it waits while a settings transfer is open, and an access ends with ``pslverr`` while the
   core is in reset, as for the other settings. 0x014 no longer reads 0 as an unused address.
-- Scan: 97 flops join three of the top's chains. The top's ``clk`` chains are 2,703, 2,703, 2,712
-  and 2,759 flops and its ``pclk`` chain 498, so a full load takes 2,759 shift cycles, 110.4 us
-  at 40 ns.
-- Clock: the ECO adds 16 leaf buffers and one clock gate; the tree has 1,978 buffers, and its
-  latency at the registers is 2.563 to 2.818 ns at the slow corner (``make clock-report
-  VARIANT=eco1``).
+- Scan: 97 flops join the top's chains of their clocks. The top's ``clk`` chains are 2,703,
+  2,703, 2,713 and 2,758 flops and its ``pclk`` chain 498, so a full load takes 2,758 shift
+  cycles, 110.3 us at 40 ns.
+- Clock: the ECO adds 14 leaf buffers, 11 on ``clk`` and 3 on ``pclk``, and one clock gate on
+  ``pclk``; ``clk``'s tree has 1,978 buffers, and its latency at the registers is 2.563 to
+  2.819 ns at the slow corner (``make clock-report VARIANT=eco1``).
 - Views: the hand-off's views, netlists and constraints are written from the ECO'd top
   (``make views handoff LEVEL=puffin_dts VARIANT=eco1``, in ``build/handoff_eco1``), and the view
   check passes on them.
 
-These figures come from the ECO of run record ``top_18_eco1_pair_z_window``, not from a release
-run. Release 1.1's own ``make signoff`` from a clean checkout has not been run yet, and the
-figures below are release 1.0's until it has.
+These figures come from release 1.1's ``make signoff`` from a clean checkout (run record
+``signoff_04_clean_checkout``). The sections below describe release 1.0's top, which the ECO
+keeps; where 1.1 differs, the list above says so.
 
 Outline and layers
 ==================

@@ -10,52 +10,51 @@ registers and seven SRAMs.
 
 ![Finished top: track SRAMs along the north edge, the tile column, the vertex and 512x16 SRAMs in the south-west, the cut SRAMs in the east](doc/images/puffin_dts.png)
 
-The picture is the finished top of release 1.0, drawn by `make readme-image LEVEL=puffin_dts` from
-the release run's layout.
+The picture is the finished top of release 1.1, drawn by `make readme-image LEVEL=puffin_dts
+README_IMAGE_DEF=<the ECO'd top's final DEF>` from the work tree's layout, whose DEF is the release
+run's byte for byte. The ECO's 499 cells are too few to show at this scale.
 
 ## Status
 
-**Release 1.0 is commit `e84aa6b` (tag `v1.0`), signed off at both levels.** `make signoff` from a
-clean checkout of `e84aa6b` (record `signoff_03_clean_checkout`) rebuilt both levels to GDS and gave
-SIGNOFF PASS at the tile and at the top, and all 18 steps of the run passed. It
-took 3 h 36 min. The table below comes from that run unless the row names another record. One item
-is open, the top's global-route overflow, and stands in `signoff/pending`, so the sign-off
-command's release bars (`--release`) were not run. The [release notes](doc/release_notes.rst) say
-what 1.0 contains, what was run for it and what was not.
+**Release 1.1 is commit `d515000` (tag `v1.1`), signed off at `puffin_tile` and `puffin_dts_eco1`.** It adds PAIR_Z_LIMIT at 0x014 and
+the z window to the candidate rule (specification, section Release 1.1) as an ECO on release
+1.0's routed top: 1.0's RTL and scripts stay as they are, the change is a patch in `eco/eco1/`,
+and `make eco1 LEVEL=puffin_dts` applies it to 1.0's layout. `make signoff` from a clean checkout
+of `d515000` (record `signoff_04_clean_checkout`) rebuilt the tile and 1.0's top, found the top's
+DEF equal to 1.0's release DEF byte for byte, made the ECO (499 cells added, 3 of 1.0's removed,
+none moved, 946 nets rerouted against the bound of 1,300), and gave SIGNOFF PASS at `puffin_tile` and at `puffin_dts_eco1`; all 22 steps of the run passed, the project's own checks on the ECO'd top among them. It took
+3 h 25 min. The table below comes from that run unless the row names another record. One item
+is open, the top's global-route overflow of release 1.0, and stands in `signoff/pending`, so the
+sign-off command's release bars (`--release`) were not run. The [release notes 1.1](doc/release_notes_1_1.rst)
+say what 1.1 changes, what was run for it and what was not.
 
-**Release 1.1, the pair z window, is built but not yet signed off.** It adds PAIR_Z_LIMIT at 0x014
-and the z window to the candidate rule (specification, section Release 1.1) as an ECO on 1.0's
-routed top: 1.0's RTL and scripts stay as they are, the change is a patch in `eco/eco1/`, and
-`make eco1 LEVEL=puffin_dts` applies it to 1.0's layout. Record `top_18_eco1_pair_z_window` has the
-ECO on this tree's build: 1.0's top DEF rebuilt byte for byte, 591 cells added, 232 swept, none of
-1.0's moved, setup +0.398 ns and hold +0.080 ns at sign-off, and the sign-off's checks of
-`puffin_dts_eco1` run in three parts (layout, function, and LVS with levels after the tile's own
-run): every check passed but the goal on nets rerouted (1,422 against 1,300). The clean
-`make signoff` of 1.1, which the release needs, has not been run; the README's table stays
-1.0's until it has.
+**Release 1.0 is commit `e84aa6b` (tag `v1.0`)**, signed off at both levels by its own clean
+`make signoff` (record `signoff_03_clean_checkout`), and still builds from its tag; its
+[release notes](doc/release_notes.rst) stand.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 8.316 ns (120.24 MHz), 5% OCV | met at both levels in func and shift mode, slack below | `signoff_03` |
-| setup slack, func, slow / fast corner | >= 0 | tile +0.587 / +1.590 ns; top +0.398 / +3.371 ns; flat +0.397 ns (slow) | `signoff_03` |
-| hold slack, func, slow / fast corner | >= 0 | tile +0.212 / +0.056 ns; top +0.315 / +0.101 ns; flat +0.101 ns (fast) | `signoff_03` |
-| scan shift, 40 ns, setup slow / hold fast | >= 0 | tile +10.173 / +0.056 ns; top +20.550 / +0.101 ns; 13 chains shift their full length | `signoff_03` |
-| APB clock | 20 ns, asynchronous | met in the top's sign-off timing, crossings listed and checked | `signoff_03` |
+| core clock | 8.316 ns (120.24 MHz), 5% OCV | met at both levels in func and shift mode, slack below | `signoff_04` |
+| setup slack, func, slow / fast corner | >= 0 | tile +0.587 / +1.590 ns; ECO'd top +0.398 / +3.369 ns; flat +0.397 ns (slow) | `signoff_04` |
+| hold slack, func, slow / fast corner | >= 0 | tile +0.212 / +0.056 ns; ECO'd top +0.257 / +0.087 ns; flat +0.090 ns (fast) | `signoff_04` |
+| scan shift, 40 ns, setup slow / hold fast | >= 0 | tile +10.173 / +0.056 ns; ECO'd top +20.543 / +0.087 ns; 13 chains shift their full length | `signoff_04` |
+| APB clock | 20 ns, asynchronous | met in the top's sign-off timing, crossings listed and checked, PAIR_Z_LIMIT's capture register among them | `signoff_04` |
+| ECO of release 1.1: cells added, moved, nets rerouted | at most 640, 0, 1,300 (specification, Release 1.1, Goals) | 499 (3 of 1.0's removed), 0, 946; frozen check: ports, pins, pin order, outline, placement and clock tree kept, with the listed exceptions | `signoff_04` |
 | `NUM_TILES` | 4 to 6, from placed cells | 4 | specification, Size and NUM_TILES |
-| placed cells | about 88,000 (first estimate); corrected plan 142,648 | 142,880: tile 22,081, top's own 54,556, without the 11 macros | `signoff_03` floorplan targets |
-| die | near 1.2:1 | 2,470 x 2,060 um, 5.09 mm2, 1.199:1 | `signoff_03` |
-| tile utilization | 62% placed, before the tree | 62.13% placed, 64.6% routed | `signoff_03` |
-| channels between tiles | at most 40 um | 22.68 um | `signoff_03` |
-| static IR drop | 1% in the tile, 2% in the top | tile 0.08%; top 0.18% at sign-off's sources, 0.95% VDD and 1.38% VSS at the chip grid's feed points | `signoff_03` |
-| routing layers | tile to Metal5, top to TopMetal1 | tile Metal2 to Metal5; top Metal2 to TopMetal1, TopMetal2 unused | `signoff_03` |
-| global-route overflow at the top | none | 4 tracks over the adjusted capacity on 4 edges, none short of tracks (52 on 47 before the last change); detailed routing clean | `top_17` (open) |
+| placed cells | about 88,000 (first estimate); corrected plan 142,648 | 142,880 placed in 1.0: tile 22,081, top's own 54,556, without the 11 macros; the ECO'd top's own 60,403 after routing | `signoff_03`, `signoff_04` floorplan targets |
+| die | near 1.2:1 | 2,470 x 2,060 um, 5.09 mm2, 1.199:1 | `signoff_04` |
+| tile utilization | 62% placed, before the tree | 62.13% placed, 64.6% routed | `signoff_03`, `signoff_04` |
+| channels between tiles | at most 40 um | 22.68 um | `signoff_04` |
+| static IR drop | 1% in the tile, 2% in the top | tile 0.08%; ECO'd top 0.18% at sign-off's sources, 0.95% VDD and 1.38% VSS at the chip grid's feed points | `signoff_04` |
+| routing layers | tile to Metal5, top to TopMetal1 | tile Metal2 to Metal5; top Metal2 to TopMetal1, TopMetal2 unused | `signoff_04` |
+| global-route overflow at the top | none | 1.0: 4 tracks over the adjusted capacity on 4 edges, none short of tracks; the ECO's incremental route left 7 edges 8 tracks over, all with free tracks; detailed routing clean | `top_17`, `signoff_04` (open) |
 | throughput | at most 1,442 cycles an event | 1,020 cycles an event | top bench `+test=workload` |
 | tile latency | fixed, at most 18 cycles | 16, cycle-exact against the model | tile bench `+test=latency` |
 | high-fanout registers copied | from placed timing, with fanout and slack | dz and the y shift amount in the tile, the loop phase and the pair unit's zs in the top; table in the specification, section Register copies | `signoff_03` |
-| top clock tree | | 1,967 buffers, 2.65 ns mean latency, 0.27 ns skew | `signoff_03` |
-| power, typical corner | | 145 mW by `make power-report` on the workload's activity, 168.7 mW in the sign-off's power analysis | `signoff_03` |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | tile 100%, 100%, 29 of 30, 20 of 20; top 100%, 100%, 29 of 30, 17 of 20 | `signoff_03`, `function_01` |
-| CI | about 20 minutes | 13.4 minutes (802 s), 17 steps passed | trial of `658d985` |
+| top clock tree | | ECO'd top: `clk` 1,978 buffers, 2.563 to 2.819 ns at the registers, 0.26 ns skew, 93 ps worst slew | `signoff_04` |
+| power, typical corner | | 1.0: 145 mW by `make power-report` on the workload's activity; ECO'd top 168.8 mW in the sign-off's power analysis (1.0: 168.7) | `signoff_03`, `signoff_04` |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | tile 100%, 100%, 29 of 30, 20 of 20; ECO'd top (patched copy) 100%, 100%, 29 of 30, 17 of 20; the window's 10 own mutants all caught | `signoff_04`, `function_01` |
+| CI | about 20 minutes | 13.2 minutes (790 s), 21 steps passed, beside the release run's sign-off of the ECO'd top | trial of `8cc439e` |
 
 Closed: the specification, interface and review documents; the reference model; the RTL of both
 levels (frozen at `5fa726d`, with three groups of registers without function removed since and
@@ -68,15 +67,23 @@ read by branch and rebuilt (record `top_09_clock_tree`); the hand-off views with
 (record `top_10_handoff_views`), built by `make signoff`; both levels signed off by one
 `make signoff` from a clean checkout of `e84aa6b`, with flat timing, scan shift, the four-state
 reset simulation, the floorplan targets, the tile stage table, equivalence, the feed points, the
-clock report and the view check as the project's own checks, all passing.
+clock report and the view check as the project's own checks, all passing. Release 1.1: the pair z
+window as patches to a copy of the RTL, model and bench, with its cases in the existing bench runs
+and ten mutants of its own; the ECO stage on 1.0's routed top, whose patch keeps 27 of the 29
+changed points on their old net behind one gate (record `top_19_eco1_products`); the ECO's
+sign-off configuration with its frozen check and goals; the six-tile run that catches the
+`stall_room` mutant; and the tile and the ECO'd top signed off by one `make signoff` from a clean
+checkout of `d515000`, with the project's checks on the ECO'd top all passing.
 
 Open:
 - Global-route overflow at the top: not zero after four attempts (records `top_11_route_overflow`,
   `top_14_antenna_and_port_buffers`, `top_16_route_overflow_2`, `top_17_route_overflow_3`). The
   release layout ends at 4 tracks over the adjusted capacity on 4 edges, one track each and none
   short of tracks, where the hand-out bus turns down into the copy regions at tile 3's north-west
-  corner and beside the west cut macro; detailed routing is clean. This is the row in
-  `signoff/pending`, and the reason the release bars were not run.
+  corner and beside the west cut macro; detailed routing is clean. Release 1.1's ECO keeps that
+  route and its incremental global route leaves 7 further edges 8 tracks over, all with free
+  tracks, again with detailed routing clean. This is the row in `signoff/pending`, and the reason
+  the release bars were not run for either release.
 - The loop phase's copy in the top gained no slack on the release layout (its worst bit lost
   0.15 ns, with over 2 ns to spare); it stays in 1.0 (specification, section Register copies).
 - The size against the first estimate of about 88,000: the corrected plan of 142,648 stands.
@@ -84,15 +91,16 @@ Open:
   `current_copy_open` and `stage_b_valid` in the cut's room check). Record
   `function_01_coverage_mutants` explains each. `stall_room` is now caught by `make six-tiles-mutant`,
   a run of the bench at six tiles outside the sign-off's bench, in CI.
-- Release 1.1: its clean `make signoff` run, the records of that run, `runs/signoff.csv`'s
-  `puffin_dts_eco1` row, the release notes 1.1 and the tag `v1.1` are still to come. The ECO's
-  compare leaves 96 multiplier partial-product registers undecided by its solver; they stay as in
-  1.0, and the equivalence checks of the ECO netlist prove them. The APB read path's change is
-  copied whole (about 400 cells) where a term of a few gates would do, because random patterns
-  do not show where it differs. Partly for that, the ECO rerouted 1,422 nets against its bound
-  of 1,300, set from the patch before the layout ran; the miss stands in `signoff/pending`
-  (`puffin_dts_eco1:goals:nets_rerouted`), so 1.1's sign-off would end OPEN until the patch is
-  smaller.
+- Release 1.1: the ECO's own compare and its proof of the ECO netlist leave the multipliers'
+  partial-product registers undecided by their solver (105 points in the release run); the patch
+  does not touch them, and the sign-off's equiv and rtl checks and the project's equivalence check
+  prove the ECO'd top against the patched RTL. `entry_valid[1:0]` of the sorter are copied rather
+  than kept behind a gate, being smaller so.
+- Bench weaknesses of 1.1: no random run produces a saturated `zs`, only the directed cases do, and
+  the mix case covers only a pair threshold written before a limit.
+- The four-state reset simulation of the top passes with its bad case
+  `tests/cases/reset_x_unknown_presetn.f` applied, so an unknown `presetn` is not caught there
+  (the `rst_n` case is caught). This predates 1.1 and is not yet mended.
 
 ## Using it
 
@@ -151,3 +159,4 @@ simulation and equivalence tools, their versions and the step each runs are list
 - [Integration notes](doc/integration.rst): pins, supplies and feed points, clock, budgets, views.
 - [Design review](doc/design_review.rst): faults found in the plan and the test that covers each.
 - [Release notes 1.0](doc/release_notes.rst): what the release contains and what was run for it.
+- [Release notes 1.1](doc/release_notes_1_1.rst): the pair z window as an ECO, and what was run for it.
