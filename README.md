@@ -100,7 +100,10 @@ Open:
   the mix case covers only a pair threshold written before a limit.
 - The four-state reset simulation of the top passes with its bad case
   `tests/cases/reset_x_unknown_presetn.f` applied, so an unknown `presetn` is not caught there
-  (the `rst_n` case is caught). This predates 1.1 and is not yet mended.
+  (the `rst_n` case is caught). The top's runs are on the RTL, where an unknown reset reads as
+  false in an `if` statement, so an APB register whose reset stays unknown takes its next value
+  as if released; the tile has a run on its synthesized netlist as well, the top has none. This
+  predates 1.1 and is not yet mended.
 
 ## Using it
 
