@@ -2,12 +2,10 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# Three lanes run side by side at pinned thread counts: the top's bench,
-# coverage and mutants in one, release 1.1's patched copy in another, and
-# everything else in the third.
+# Two lanes run side by side at pinned thread counts: the top's bench,
+# coverage and mutants in one, and everything else in the other.
 THREADS=${THREADS:-4}
 FUNCTION_THREADS=${FUNCTION_THREADS:-8}
-ECO_THREADS=${ECO_THREADS:-3}
 OUT=build/ci
 rm -rf "$OUT"
 mkdir -p "$OUT"
@@ -132,30 +130,18 @@ main_lane() {
   step clock_report_bad_case clock_report_bad_case LEVEL=puffin_dts TILE_VIEWS="$PWD/$TILE_VIEWS"
 }
 
-# RELEASE 1.1 FUNCTION
-# The patches of release 1.1 must apply without fuzz, and the patched copy
-# must pass the sign-off's bench. The window's own mutants take about half
-# an hour and run in make signoff.
-eco1_lane() {
-  step eco1_patch make eco1-src
-  step eco1_function signoff run signoff/puffin_dts_eco1.toml --only lock,design,bench -j "$ECO_THREADS" --out "$OUT/eco1_function"
-}
-
 # LANES
 start=$SECONDS
 top_function_lane > "$OUT/lane_function.txt" 2>&1 &
 function_pid=$!
-eco1_lane > "$OUT/lane_eco1.txt" 2>&1 &
-eco1_pid=$!
 main_lane > "$OUT/lane_main.txt" 2>&1
-wait $function_pid $eco1_pid
-cat "$OUT/lane_main.txt" "$OUT/lane_function.txt" "$OUT/lane_eco1.txt"
+wait $function_pid
+cat "$OUT/lane_main.txt" "$OUT/lane_function.txt"
 
 # SUMMARY
 # Every step writes its status, so a step that never ran counts as failed.
 expected="tile_function size_table_bad_case pin_table_bad_case clone_table_bad_case top_function tile_place tile_floorplan_targets tile_equivalence reset_x tile_early
-  six_tiles six_tiles_mutant tile_views top_synth top_early top_place top_floorplan_targets floorplan_bad_case clock_report_bad_case
-  eco1_patch eco1_function"
+  six_tiles six_tiles_mutant tile_views top_synth top_early top_place top_floorplan_targets floorplan_bad_case clock_report_bad_case"
 passed=0
 failed=0
 failures=""
