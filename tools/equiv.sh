@@ -9,17 +9,15 @@ ROOT=$(cd "$(dirname "$0")/.." && pwd)
 LEVEL=${1:-}
 case $LEVEL in
   puffin_dts | puffin_tile) shift ;;
-  *) echo "usage: tools/equiv.sh puffin_dts|puffin_tile [--variant NAME] [--stage NAME | --netlist FILE] [--case FILE] [--wall SECONDS]" >&2; exit 2 ;;
+  *) echo "usage: tools/equiv.sh puffin_dts|puffin_tile [--stage NAME | --netlist FILE] [--case FILE] [--wall SECONDS]" >&2; exit 2 ;;
 esac
 
-VARIANT=base
 STAGE=3_place
 NETLIST=
 CASE=
 WALL=1800
 while [ $# -gt 0 ]; do
   case $1 in
-    --variant) VARIANT=$2; shift 2 ;;
     --stage) STAGE=$2; shift 2 ;;
     --netlist) NETLIST=$(realpath "$2"); shift 2 ;;
     --case) CASE=$(realpath "$2"); shift 2 ;;
@@ -35,12 +33,11 @@ fail() {
 
 # SETTINGS OF THE LEVEL
 # Make reads the level's configuration, so the sources, libraries and black
-# boxes are those that synthesis and layout used. A variant takes its own RTL
-# copy and layout from make.
+# boxes are those that synthesis and layout used.
 declare -A SETTING
 while IFS='=' read -r name value; do
   SETTING[$name]=$value
-done < <(make --no-print-directory -s -C "$ROOT" -f Makefile -f - LEVEL=$LEVEL VARIANT=$VARIANT equiv-settings <<'EOF'
+done < <(make --no-print-directory -s -C "$ROOT" -f Makefile -f - LEVEL=$LEVEL equiv-settings <<'EOF'
 equiv-settings:
 	@echo "DESIGN_NAME=$(DESIGN_NAME)"
 	@echo "VERILOG_FILES=$(strip $(VERILOG_FILES))"
@@ -81,9 +78,6 @@ done
 # working folder, so it runs in the real build folder with inputs below.
 mkdir -p "$ROOT/build"
 RUN=$LEVEL
-if [ "$VARIANT" != base ]; then
-  RUN=${RUN}_$VARIANT
-fi
 if [ -n "$CASE" ]; then
   RUN=${RUN}_$(basename "$CASE" .sed)
 fi

@@ -11,28 +11,21 @@ SRAM_MODELS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 LEVEL=${1:-}
 case $LEVEL in
   puffin_dts | puffin_tile) shift ;;
-  *) echo "usage: tools/scan_shift.sh puffin_dts|puffin_tile [--variant NAME] [--netlist FILE]... [--report FILE] [--eco-report FILE]" >&2; exit 2 ;;
+  *) echo "usage: tools/scan_shift.sh puffin_dts|puffin_tile [--netlist FILE]... [--report FILE]" >&2; exit 2 ;;
 esac
 
 NETLISTS=()
-VARIANT=base
 REPORT=
-ECO_REPORT=
 while [ $# -gt 0 ]; do
   case $1 in
-    --variant) VARIANT=$2; shift 2 ;;
     --netlist) NETLISTS+=("$(realpath "$2")"); shift 2 ;;
     --report) REPORT=$(realpath "$2"); shift 2 ;;
-    --eco-report) ECO_REPORT=$(realpath "$2"); shift 2 ;;
     *) echo "scan_shift: FAIL, unknown argument $1" >&2; exit 2 ;;
   esac
 done
-REPORT=${REPORT:-$ROOT/build/$LEVEL/reports/ihp-sg13g2/$LEVEL/$VARIANT/scan_chains.txt}
+REPORT=${REPORT:-$ROOT/build/$LEVEL/reports/ihp-sg13g2/$LEVEL/base/scan_chains.txt}
 
 OUT=$ROOT/build/scan_shift/$LEVEL
-if [ "$VARIANT" != base ]; then
-  OUT=${OUT}_$VARIANT
-fi
 rm -rf "$OUT"
 mkdir -p "$OUT"
 cd "$OUT"
@@ -41,11 +34,10 @@ cd "$OUT"
 # Without a netlist given, the last saved layout stage is written out. The
 # chains are stitched after the first global placement, so 3_place is the
 # earliest stage that holds them. A top that holds the tile as a block also
-# takes the tile's netlist, which a variant of the top leaves as it is.
+# takes the tile's netlist.
 write_netlist() {
   local level=$1
-  local variant=$2
-  local results=$ROOT/build/$level/results/ihp-sg13g2/$level/$variant
+  local results=$ROOT/build/$level/results/ihp-sg13g2/$level/base
   local database=
   for stage in 6_final 5_route 4_cts 3_place; do
     if [ -f "$results/$stage.odb" ]; then
@@ -68,13 +60,13 @@ write_netlist() {
 }
 
 if [ ${#NETLISTS[@]} -eq 0 ]; then
-  write_netlist $LEVEL $VARIANT
+  write_netlist $LEVEL
   if [ "$LEVEL" = puffin_dts ] && grep -q '^ *puffin_tile ' "${NETLISTS[0]}" \
      && ! grep -q '^module puffin_tile\b' "${NETLISTS[0]}"; then
-    write_netlist puffin_tile base
+    write_netlist puffin_tile
   fi
 fi
-for file in "${NETLISTS[@]}" "$CELL_MODELS/sg13g2_stdcell.v" "$CELL_MODELS/sg13g2_udp.v" $ECO_REPORT; do
+for file in "${NETLISTS[@]}" "$CELL_MODELS/sg13g2_stdcell.v" "$CELL_MODELS/sg13g2_udp.v"; do
   if [ ! -f "$file" ]; then
     echo "scan_shift: FAIL, missing $file"
     exit 1
@@ -83,8 +75,7 @@ done
 
 # CHAINS
 # The chains are traced in the netlist. The stitch step's report, where it
-# exists, must give the same lengths, counting the flops that an ECO stitched
-# in later. An ECO's chains are never judged by the netlist alone.
+# exists, must give the same lengths.
 MEMORY_FILES=()
 mapfile -t MEMORY_FILES < <(python3 -c '
 import json, sys
@@ -99,14 +90,8 @@ for file in "${MEMORY_FILES[@]}"; do
 done
 if [ -f "$REPORT" ]; then
   TRACE+=(--report "$REPORT")
-elif [ -n "$ECO_REPORT" ]; then
-  echo "scan_shift: FAIL, no chain report at $REPORT for the ECO's flops to add to"
-  exit 1
 else
   echo "scan_shift: no chain report at $REPORT, lengths come from the netlist alone"
-fi
-if [ -n "$ECO_REPORT" ]; then
-  TRACE+=(--eco-report "$ECO_REPORT")
 fi
 if ! "${TRACE[@]}" "${NETLISTS[@]}" | tee trace.log; then
   echo "scan_shift: $LEVEL FAILED in the chain trace"
