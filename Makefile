@@ -15,36 +15,6 @@ NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
 RESULTS = $(BUILD)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 PLACED_DEF = $(BUILD)/$(DESIGN_NAME)_placed.def
 
-# RELEASE VARIANT
-# VARIANT names a layout of the top that was patched outside the flow, such
-# as eco1 for release 1.1. Its RTL copy and synthesis are in build/VARIANT,
-# its layout in the results folder of the same name and its sign-off
-# configuration in signoff/puffin_dts_VARIANT.toml. Only the project's checks
-# and the hand-off take a variant, each with folders of its own. The flow's
-# stages would rebuild the top over the variant's layout, so every other goal
-# is refused.
-VARIANT ?= base
-VARIANT_GOALS = scan-shift reset-x flat-timing check-floorplan equiv equiv-settings feed-points clock-report \
-  views handoff check-views check-views-cases
-ifeq ($(VARIANT),base)
-VARIANT_SUFFIX =
-VARIANT_OPTIONS =
-else
-ifneq ($(LEVEL),puffin_dts)
-$(error VARIANT=$(VARIANT) is a layout of the top, run with LEVEL=puffin_dts)
-endif
-ifneq ($(filter-out $(VARIANT_GOALS),$(or $(MAKECMDGOALS),synth)),)
-$(error VARIANT=$(VARIANT) takes only the goals $(VARIANT_GOALS))
-endif
-VARIANT_SUFFIX = _$(VARIANT)
-VARIANT_OPTIONS = --variant $(VARIANT)
-VARIANT_BUILD = $(PROJECT_ROOT)/build/$(VARIANT)
-RESULTS = $(BUILD)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(VARIANT)
-VERILOG_FILES = $(wildcard $(VARIANT_BUILD)/src/rtl/*.sv)
-SYNTH_DIR = $(VARIANT_BUILD)/synth
-PLACED_DEF = $(RESULTS)/6_final.def
-endif
-
 # The flow takes the netlist as made here. Naming its synthesis results as
 # old (-o) keeps it from synthesizing again.
 FLOW_MAKE = $(MAKE) --no-print-directory -C $(BUILD) -f $(FLOW_HOME)/Makefile \
@@ -165,7 +135,7 @@ clone-table:
 # abstract and the timing views from the placed block instead, with estimated
 # wires and ideal clocks, for checks that run before the block is routed.
 VIEW_STAGE ?= final
-VIEWS_DIR ?= $(BUILD)/views$(VARIANT_SUFFIX)
+VIEWS_DIR ?= $(BUILD)/views
 VIEW_CORNERS = slow fast typical
 VIEW_LIBS_slow = $(TIMING_SLOW_LIBS)
 VIEW_LIBS_fast = $(TIMING_FAST_LIBS)
@@ -240,7 +210,7 @@ CLOCK_REPORT_NAME ?= clk
 CLOCK_REPORT_ODB ?= $(RESULTS)/6_final.odb
 CLOCK_REPORT_SDC ?= $(RESULTS)/6_final.sdc
 CLOCK_REPORT_SPEF ?= $(RESULTS)/6_final.spef
-CLOCK_REPORT_FILE ?= $(BUILD)/clock_report$(VARIANT_SUFFIX).rst
+CLOCK_REPORT_FILE ?= $(BUILD)/clock_report.rst
 
 .PHONY: clock-report
 clock-report:
@@ -273,50 +243,53 @@ clean:
 	rm -rf $(BUILD)
 
 # PROJECT CHECKS
-.PHONY: signoff reset-x scan-shift check-floorplan equiv
+.PHONY: signoff reset-x reset-x-cases scan-shift check-floorplan equiv
 
 # Every level from its sources to GDS, the sign-off command on each, and the
 # project's own checks. The script starts each level in a make of its own with
 # a clean environment, because the level settings above are exported.
 signoff:
 	env -i PATH="$$PATH" HOME="$$HOME" PDK_ROOT="$$PDK_ROOT" PYTHON_EXE="$$PYTHON_EXE" \
-	FLOW_HOME=$(FLOW_HOME) $(if $(LEVELS),LEVELS="$(LEVELS)") scripts/signoff_all.sh
+	FLOW_HOME=$(FLOW_HOME) scripts/signoff_all.sh
 
-# A variant changes only the top, so its run leaves out the tile.
+# Four-state reset simulation of both levels on RTL and on the synthesized
+# netlists. The access bench also makes APB accesses and offers beats after
+# the release, since an unknown reset shows only at a register whose next
+# value differs from its reset value. reset-x-cases passes only when each bad
+# case fails.
+RESET_X_NETLISTS = --netlist build/puffin_dts/synth/puffin_dts.v --netlist build/puffin_tile/synth/puffin_tile.v
+
 reset-x:
-ifeq ($(VARIANT),base)
 	$(RESET_X_CMD) puffin_tile
 	$(RESET_X_CMD) puffin_tile --netlist build/puffin_tile/synth/puffin_tile.v
-endif
-	$(RESET_X_CMD) puffin_dts $(VARIANT_OPTIONS)
-	$(RESET_X_CMD) puffin_dts --num-tiles 5 $(VARIANT_OPTIONS)
-	$(RESET_X_CMD) puffin_dts --num-tiles 6 $(VARIANT_OPTIONS)
+	$(RESET_X_CMD) puffin_dts
+	$(RESET_X_CMD) puffin_dts --num-tiles 5
+	$(RESET_X_CMD) puffin_dts --num-tiles 6
+	$(RESET_X_CMD) puffin_dts $(RESET_X_NETLISTS)
+	$(RESET_X_CMD) puffin_dts --bench access
+	$(RESET_X_CMD) puffin_dts --bench access $(RESET_X_NETLISTS)
 
-# A variant's chains are 1.0's with the flops that its patch stitched in, as
-# its step report lists them.
-SCAN_SHIFT_VARIANT = $(if $(VARIANT_SUFFIX),$(VARIANT_OPTIONS) \
-  --report $(BUILD)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base/scan_chains.txt \
-  --eco-report $(VARIANT_BUILD)/reports/steps.txt)
+reset-x-cases:
+	RESET_X_CMD=$(RESET_X_CMD) scripts/reset_x_cases.sh
 
 scan-shift:
-	$(SCAN_SHIFT_CMD) $(LEVEL) $(SCAN_SHIFT_VARIANT)
+	$(SCAN_SHIFT_CMD) $(LEVEL)
 
 check-floorplan:
 	CHECK_LEVEL=$(LEVEL) CHECK_DEF=$(PLACED_DEF) \
 	$(PICTURE_CMD) $(PROJECT_ROOT)/scripts/check_floorplan.tcl
 
-# A variant has no placed stage, so its final database is checked.
 equiv:
-	$(EQUIVALENCE_CMD) $(LEVEL) $(if $(VARIANT_SUFFIX),$(VARIANT_OPTIONS) --stage 6_final)
+	$(EQUIVALENCE_CMD) $(LEVEL)
 
 # FLAT TIMING
 # The routed top with each tile's routed netlist and parasitics in place of
 # its view, one corner a session: setup at slow, hold at fast. Sign-off's
 # netlist and extraction of a level are taken where its run matches the
 # layout, else the flow's. Needs LEVEL=puffin_dts.
-FLAT_DIR = $(PROJECT_ROOT)/build/flat$(VARIANT_SUFFIX)
+FLAT_DIR = $(PROJECT_ROOT)/build/flat
 TILE_RESULTS ?= $(PROJECT_ROOT)/build/puffin_tile/results/$(PLATFORM)/puffin_tile/base
-TOP_SIGNOFF_DIR ?= $(PROJECT_ROOT)/build/signoff/puffin_dts$(VARIANT_SUFFIX)
+TOP_SIGNOFF_DIR ?= $(PROJECT_ROOT)/build/signoff/puffin_dts
 TILE_SIGNOFF_DIR ?= $(PROJECT_ROOT)/build/signoff/puffin_tile
 FLAT_LIBS_slow = $(filter-out $(TILE_SLOW_LIB),$(TIMING_SLOW_LIBS))
 FLAT_LIBS_fast = $(filter-out $(TILE_FAST_LIB),$(TIMING_FAST_LIBS))
@@ -338,8 +311,8 @@ flat-timing:
 # (make views), its netlists with and without supplies, the constraints of
 # each sign-off mode and the tile's views that the top was built on. Build the
 # tile's views and the top first.
-HANDOFF_DIR ?= $(PROJECT_ROOT)/build/handoff$(VARIANT_SUFFIX)
-HANDOFF_WORK = $(BUILD)/handoff$(VARIANT_SUFFIX)
+HANDOFF_DIR ?= $(PROJECT_ROOT)/build/handoff
+HANDOFF_WORK = $(BUILD)/handoff
 HANDOFF_MODES = func shift
 HANDOFF_NETLISTS = $(HANDOFF_WORK)/$(DESIGN_NAME).v $(HANDOFF_WORK)/$(DESIGN_NAME)_power.v
 HANDOFF_SDC = $(HANDOFF_MODES:%=$(HANDOFF_WORK)/$(DESIGN_NAME)_%.sdc)
@@ -376,7 +349,7 @@ handoff: $(VIEW_FILES) $(HANDOFF_NETLISTS) $(HANDOFF_SDC)
 # netlist, and each timing view against the routed top timed from its
 # netlist and parasitics at the view's corner. check-views-cases runs the
 # bad inputs of tests/cases, each of which must fail its part.
-CHECK_VIEWS_DIR = $(BUILD)/check_views$(VARIANT_SUFFIX)
+CHECK_VIEWS_DIR = $(BUILD)/check_views
 CHECK_BLOCKED_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 CHECK_VIEWS = python3 scripts/check_views.py --handoff $(HANDOFF_DIR) --design $(DESIGN_NAME) --tile puffin_tile \
   --def $(RESULTS)/6_final.def --sdc $(LEVEL_SDC_FILE) --work $(CHECK_VIEWS_DIR) \
@@ -421,9 +394,9 @@ pin-table:
 FEED_PITCH ?= 100
 .PHONY: feed-points
 feed-points:
-	mkdir -p $(BUILD)/feed_points$(VARIANT_SUFFIX)
-	FEED_PITCH=$(FEED_PITCH) FEED_DIR=$(BUILD)/feed_points$(VARIANT_SUFFIX) \
-	SIGNOFF_CONFIG=$(PROJECT_ROOT)/signoff/$(DESIGN_NAME)$(VARIANT_SUFFIX).toml \
+	mkdir -p $(BUILD)/feed_points
+	FEED_PITCH=$(FEED_PITCH) FEED_DIR=$(BUILD)/feed_points \
+	SIGNOFF_CONFIG=$(PROJECT_ROOT)/signoff/$(DESIGN_NAME).toml \
 	ODB_FILE=$(RESULTS)/6_final.odb FINAL_SDC_FILE=$(RESULTS)/6_final.sdc SPEF_FILE=$(RESULTS)/6_final.spef \
 	TILE_REPORT=$(PROJECT_ROOT)/build/puffin_tile/logs/$(PLATFORM)/puffin_tile/base/6_report.json \
 	$(LAYOUT_CMD) $(PROJECT_ROOT)/scripts/feed_points.tcl
@@ -496,156 +469,13 @@ six-tiles-mutant:
 	if [ $$status -eq 1 ]; then echo "six_tiles: mutant caught"; \
 	else echo "six_tiles: mutant not caught (exit $$status)"; exit 1; fi
 
-# RELEASE 1.1 PATCHED COPY
-# Release 1.1 changes no file of 1.0. Its patches apply to a copy of the RTL,
-# the model and the benches, and the copy is replaced only when its content
-# changes, so that what is built from it stays current.
-ECO1_SRC = $(PROJECT_ROOT)/build/eco1/src
-ECO1_PATCHES = $(sort $(wildcard $(PROJECT_ROOT)/eco/eco1/*.patch))
+# WINDOW MUTANTS
+# Each deliberate RTL mutant of the pair z window in
+# tests/cases/window_mutant_*.patch is applied to a copy of the RTL and must
+# fail a run of the top bench, and the copy without a mutant must pass. The
+# bench runs through the sign-off's bench check.
+WINDOW_MUTANTS_DIR ?= build/window_mutants
 
-.PHONY: eco1-src
-eco1-src:
-	set -e; mkdir -p $(dir $(ECO1_SRC)); \
-	copy=$$(mktemp -d $(ECO1_SRC).XXXXXX); \
-	trap 'rm -rf $$copy' EXIT; \
-	cp -r rtl model tb $$copy/; \
-	for patch in $(ECO1_PATCHES); do \
-	  echo "applying $$(basename $$patch)"; \
-	  patch -p1 -d $$copy --batch --fuzz=0 --no-backup-if-mismatch -s < $$patch; \
-	done; \
-	if ! diff -r -q $(ECO1_SRC) $$copy > /dev/null 2>&1; then \
-	  rm -rf $(ECO1_SRC) && mv $$copy $(ECO1_SRC) && chmod 755 $(ECO1_SRC); \
-	fi
-
-# RELEASE 1.1 SYNTHESIS
-# The patched copy goes through the top's own synthesis script and settings.
-# The netlist is made again only when the content of its inputs changes.
-ECO1_BUILD = $(PROJECT_ROOT)/build/eco1
-ECO1_SYNTH_DIR = $(ECO1_BUILD)/synth
-ECO1_NETLIST = $(ECO1_SYNTH_DIR)/puffin_dts.v
-
-.PHONY: eco1-synth
-eco1-synth: eco1-src
-	test "$(LEVEL)" = puffin_dts || { echo "eco1-synth: run with LEVEL=puffin_dts"; exit 1; }
-	mkdir -p $(ECO1_SYNTH_DIR)
-	cat $(ECO1_SRC)/rtl/*.sv $(SDC_FILE) tools/synth.tcl tools/tools.mk flow/$(LEVEL)/config.mk \
-	  $(TIMING_SLOW_LIBS) $(CLONE_REGISTER_FILE) | sha256sum > $(ECO1_SYNTH_DIR)/inputs.new
-	echo '$(SYNTH_PARAMETERS)' | sha256sum >> $(ECO1_SYNTH_DIR)/inputs.new
-	if [ -f $(ECO1_NETLIST) ] && cmp -s $(ECO1_SYNTH_DIR)/inputs.new $(ECO1_SYNTH_DIR)/inputs; then \
-	  echo "eco1-synth: $(ECO1_NETLIST) is current"; \
-	else \
-	  rm -f $(ECO1_SYNTH_DIR)/inputs && \
-	  SDC_MODE=flow \
-	  VERILOG_FILES="$$(ls $(ECO1_SRC)/rtl/*.sv)" \
-	  SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
-	  SYNTH_DIR=$(ECO1_SYNTH_DIR) \
-	  SYNTH_LIB_FILES="$(TIMING_SLOW_LIBS)" \
-	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	  TECH_LEF=$(KIT_DIR)/lef/sg13g2_tech.lef \
-	  SC_LEF=$(KIT_DIR)/lef/sg13g2_stdcell.lef \
-	  $(SYNTHESIS_CMD) > $(ECO1_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(ECO1_SYNTH_DIR)/synth.log; exit 1); \
-	  mv $(ECO1_SYNTH_DIR)/inputs.new $(ECO1_SYNTH_DIR)/inputs; \
-	  tail -5 $(ECO1_SYNTH_DIR)/synth.log; \
-	fi
-
-# RELEASE 1.1 ECO
-# The ECO starts from 1.0's routed top, which must be the release layout:
-# its DEF is checked against the release's SHA-256 before anything else.
-ECO1_RELEASE_DEF_SHA256 = 36520836
-ECO1_START = $(BUILD)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
-ECO1_RESULTS = $(BUILD)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/eco1
-ECO1_REPORTS = $(ECO1_BUILD)/reports
-ECO1_LIBS = $(addprefix --lib ,$(TIMING_SLOW_LIBS))
-
-.PHONY: eco1-start eco1-points eco1-patch eco1-layout eco1-finish eco1-verify eco1
-
-eco1-start:
-	test "$(LEVEL)" = puffin_dts || { echo "eco1: run with LEVEL=puffin_dts"; exit 1; }
-	sha=$$(sha256sum $(ECO1_START)/6_final.def | cut -c1-8); \
-	if [ "$$sha" != "$(ECO1_RELEASE_DEF_SHA256)" ]; then \
-	  echo "eco1: the top's DEF has SHA-256 $$sha..., not release 1.0's $(ECO1_RELEASE_DEF_SHA256)..."; exit 1; \
-	fi; \
-	echo "eco1: the top's DEF is release 1.0's (SHA-256 $$sha...)"
-	mkdir -p $(ECO1_BUILD)/layout $(ECO1_REPORTS)
-	ODB_FILE=$(ECO1_START)/6_final.odb NETLIST_FILE=$(ECO1_BUILD)/layout/puffin_dts_1_0.v \
-	$(LAYOUT_CMD) $(PROJECT_ROOT)/flow/eco/write_netlist.tcl > $(ECO1_REPORTS)/write_netlist_1_0.log 2>&1
-
-# Compare points are every register, clock gate enable, macro input and
-# output port; the layout's patch copies the changed ones' cones.
-# The compare takes about ten minutes, so it runs again only when the content
-# of a netlist, a library or the scripts changes.
-eco1-points: eco1-synth
-	mkdir -p $(ECO1_REPORTS)
-	cat $(NETLIST) $(ECO1_NETLIST) $(TIMING_SLOW_LIBS) scripts/eco_points.py scripts/eco_netlist.py \
-	  | sha256sum > $(ECO1_BUILD)/points.inputs.new
-	if [ -f $(ECO1_BUILD)/points.json ] && cmp -s $(ECO1_BUILD)/points.inputs.new $(ECO1_BUILD)/points.inputs; then \
-	  echo "eco1-points: $(ECO1_BUILD)/points.json is current"; \
-	else \
-	  rm -f $(ECO1_BUILD)/points.inputs && \
-	  python3 scripts/eco_points.py $(ECO1_LIBS) --old $(NETLIST) --new $(ECO1_NETLIST) --top puffin_dts \
-	    --hold scan_en=0 --jobs $(NUM_CORES) --json $(ECO1_BUILD)/points.json > $(ECO1_REPORTS)/points.txt \
-	    || (cat $(ECO1_REPORTS)/points.txt; exit 1); \
-	  mv $(ECO1_BUILD)/points.inputs.new $(ECO1_BUILD)/points.inputs; \
-	fi
-	grep -v '^  ' $(ECO1_REPORTS)/points.txt
-
-eco1-patch: eco1-points eco1-start
-	python3 scripts/eco_patch.py $(ECO1_LIBS) --points $(ECO1_BUILD)/points.json --new $(ECO1_NETLIST) \
-	  --layout $(ECO1_BUILD)/layout/puffin_dts_1_0.v --top puffin_dts --hold scan_en=0 \
-	  --scan-master sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1 --scan-master sg13g2_dfrbpq_2=sg13g2_sdfrbpq_2 \
-	  --tcl $(ECO1_BUILD)/patch.tcl --json $(ECO1_BUILD)/patch.json --smt $(ECO1_BUILD)/reused.smt2 \
-	  > $(ECO1_REPORTS)/patch.txt || (cat $(ECO1_REPORTS)/patch.txt; exit 1)
-	cat $(ECO1_REPORTS)/patch.txt
-
-eco1-layout: eco1-patch
-	rm -rf $(ECO1_RESULTS) $(ECO1_REPORTS)/steps.txt
-	mkdir -p $(ECO1_RESULTS)
-	ECO_START_ODB=$(ECO1_START)/6_final.odb ECO_START_SDC=$(ECO1_START)/6_final.sdc \
-	ECO_PATCH_TCL=$(ECO1_BUILD)/patch.tcl ECO_OUT=$(ECO1_RESULTS) ECO_REPORT_DIR=$(ECO1_REPORTS) \
-	ECO_SCAN_ENABLE=scan_en \
-	$(LAYOUT_CMD) $(PROJECT_ROOT)/flow/eco/eco1.tcl > $(ECO1_REPORTS)/eco1.log 2>&1 \
-	  || (tail -30 $(ECO1_REPORTS)/eco1.log; exit 1)
-	cp $(ECO1_START)/6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc
-	cp $(ECO1_START)/6_final.sdc $(ECO1_RESULTS)/6_final.sdc
-	cat $(ECO1_REPORTS)/steps.txt
-
-# The constraints are 1.0's: the ECO adds no port and no clock.
-eco1-finish:
-	$(FLOW_MAKE) FLOW_VARIANT=eco1 do-6_report do-gds
-
-eco1-verify:
-	ODB_FILE=$(ECO1_RESULTS)/6_final.odb NETLIST_FILE=$(ECO1_BUILD)/layout/puffin_dts_eco1.v \
-	$(LAYOUT_CMD) $(PROJECT_ROOT)/flow/eco/write_netlist.tcl > $(ECO1_REPORTS)/write_netlist_eco1.log 2>&1
-	python3 scripts/eco_points.py $(ECO1_LIBS) --old $(ECO1_NETLIST) --new $(ECO1_BUILD)/layout/puffin_dts_eco1.v \
-	  --top puffin_dts --hold scan_en=0 --skip-output 'scan_out*' --jobs $(NUM_CORES) --json $(ECO1_BUILD)/verify.json \
-	  > $(ECO1_REPORTS)/verify.txt || (cat $(ECO1_REPORTS)/verify.txt; exit 1)
-	cat $(ECO1_REPORTS)/verify.txt
-	python3 -c "import json,sys; d=json.load(open('$(ECO1_BUILD)/verify.json')); sys.exit(1 if d['added'] or d['removed'] or d['changed'] else 0)"
-
-eco1: eco1-layout eco1-finish eco1-verify
-
-# The compare must find a fault put into the ECO's netlist. Simulation finds
-# this one, so the solver is left out to keep the case short.
-.PHONY: eco1-verify-case
-eco1-verify-case:
-	sed -f tests/cases/eco1_verify_or_for_nor.sed $(ECO1_BUILD)/layout/puffin_dts_eco1.v > $(ECO1_BUILD)/layout/verify_case.v
-	! cmp -s $(ECO1_BUILD)/layout/puffin_dts_eco1.v $(ECO1_BUILD)/layout/verify_case.v
-	python3 scripts/eco_points.py $(ECO1_LIBS) --old $(ECO1_NETLIST) --new $(ECO1_BUILD)/layout/verify_case.v \
-	  --top puffin_dts --hold scan_en=0 --skip-output 'scan_out*' --no-proof --json $(ECO1_BUILD)/verify_case.json \
-	  > $(ECO1_REPORTS)/verify_case.txt
-	python3 -c "import json,sys; d=json.load(open('$(ECO1_BUILD)/verify_case.json')); print('changed:', d['changed']); sys.exit(0 if d['changed'] else 1)"
-
-# The frozen check's exceptions list the cells that the patch sweeps.
-.PHONY: eco1-frozen
-eco1-frozen:
-	python3 scripts/eco_frozen.py --patch $(ECO1_BUILD)/patch.json --config signoff/puffin_dts_eco1.toml
-
-# RELEASE 1.1 BENCH MUTANTS
-# Each deliberate RTL mutant in tests/cases/eco1_mutant_*.patch is applied to
-# the patched copy and must fail a run of the top bench, and the copy without
-# a mutant must pass. The bench runs through the sign-off's bench check.
-ECO1_MUTANTS_DIR ?= build/eco1_mutants
-
-.PHONY: eco1-mutants
-eco1-mutants: eco1-src
-	ECO1_MUTANTS_DIR=$(ECO1_MUTANTS_DIR) LANES=$(NUM_CORES) scripts/eco1_mutants.sh
+.PHONY: window-mutants
+window-mutants:
+	WINDOW_MUTANTS_DIR=$(WINDOW_MUTANTS_DIR) LANES=$(NUM_CORES) scripts/window_mutants.sh

@@ -98,8 +98,8 @@ def check_manifest(context):
             problems.append(f"{name} does not match its checksum")
     for name in sorted(present - set(files)):
         problems.append(f"{name} is not listed")
-    # An ECO keeps the pins and the outline of the layout that it patched, so
-    # a hand-off of the other layout would pass every other part.
+    # Two layouts of one top can share pins and outline, so a hand-off of
+    # another layout would pass every other part.
     layout = os.path.join(context.root, header["layout"])
     if os.path.realpath(layout) != os.path.realpath(os.path.dirname(context.def_file)):
         problems.append(f"the layout {header['layout']} is not that of {context.def_file}")

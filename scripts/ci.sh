@@ -112,7 +112,6 @@ main_lane() {
   step tile_place make def LEVEL=puffin_tile NUM_CORES="$THREADS"
   step tile_floorplan_targets make check-floorplan LEVEL=puffin_tile
   step tile_equivalence make equiv LEVEL=puffin_tile
-  step reset_x make reset-x
   step tile_early signoff run signoff/puffin_tile.toml --early build/puffin_tile/puffin_tile_placed.def --out "$OUT/tile_early"
 
   # TILE VIEWS FROM ITS PLACEMENT
@@ -123,6 +122,8 @@ main_lane() {
 
   # TOP THROUGH PLACEMENT
   step top_synth make synth LEVEL=puffin_dts TILE_VIEWS="$PWD/$TILE_VIEWS" NUM_CORES="$THREADS"
+  step reset_x make reset-x
+  step reset_x_cases make reset-x-cases
   step top_early signoff run signoff/puffin_dts.toml --early build/puffin_dts/synth/puffin_dts.v -D tile_views="$TILE_VIEWS" --out "$OUT/top_early"
   step top_place make def LEVEL=puffin_dts TILE_VIEWS="$PWD/$TILE_VIEWS" NUM_CORES="$THREADS"
   step top_floorplan_targets make check-floorplan LEVEL=puffin_dts TILE_VIEWS="$PWD/$TILE_VIEWS"
@@ -140,7 +141,7 @@ cat "$OUT/lane_main.txt" "$OUT/lane_function.txt"
 
 # SUMMARY
 # Every step writes its status, so a step that never ran counts as failed.
-expected="tile_function size_table_bad_case pin_table_bad_case clone_table_bad_case top_function tile_place tile_floorplan_targets tile_equivalence reset_x tile_early
+expected="tile_function size_table_bad_case pin_table_bad_case clone_table_bad_case top_function tile_place tile_floorplan_targets tile_equivalence reset_x reset_x_cases tile_early
   six_tiles six_tiles_mutant tile_views top_synth top_early top_place top_floorplan_targets floorplan_bad_case clock_report_bad_case"
 passed=0
 failed=0

@@ -51,70 +51,48 @@ finish() {
   done
 }
 
-# Release 1.1 signs off the tile and the ECO'd top. 1.0's top is rebuilt as
-# the ECO's start and checked against its release DEF, and is signed off again
-# only when LEVELS names puffin_dts. A run that stopped after a level can go
-# on from the next, once the earlier level's results are in build/.
-#
-# One whole sign-off run at a time: the tile's runs beside the top's layout
-# and the ECO, and the ECO'd top's starts once the tile's has ended. The
-# project's own checks of the ECO'd top and the window's mutants run beside
-# the top's sign-off run; the hand-off comes after it, since its manifest
-# names the figures that the run records.
-LEVELS=${LEVELS:-puffin_tile puffin_dts_eco1}
+# Both levels from their sources to GDS, the sign-off command with --record
+# on each, and the project's own checks. One whole sign-off run at a time:
+# the tile's runs beside the top's layout, and the top's once the tile's has
+# ended. The top's own checks, the window's mutants and the comparison with
+# release 1.1 run beside the top's sign-off run; the hand-off and the power
+# report come after it, since they read what the run writes. With nothing in
+# signoff/pending the release bars run on both levels at the end.
 
 # TILE
-if [[ " $LEVELS " == *" puffin_tile "* ]]; then
 run tile_layout make finish def views LEVEL=puffin_tile NUM_CORES="$FLOW_THREADS"
 background tile_signoff signoff run signoff/puffin_tile.toml -j "$THREADS" --record
 run tile_floorplan_targets make check-floorplan LEVEL=puffin_tile
 run tile_scan_shift make scan-shift LEVEL=puffin_tile
 run tile_stage_table make stage-table LEVEL=puffin_tile
 run tile_equivalence make equiv LEVEL=puffin_tile
-fi
 
-# TOP OF RELEASE 1.0
-if [[ " $LEVELS " == *" puffin_dts "* || " $LEVELS " == *" puffin_dts_eco1 "* ]]; then
+# TOP
 run top_layout make finish def LEVEL=puffin_dts NUM_CORES="$FLOW_THREADS"
-run top_release_def make eco1-start LEVEL=puffin_dts
-fi
-if [[ " $LEVELS " == *" puffin_dts "* ]]; then
 run top_feed_points make feed-points LEVEL=puffin_dts
 finish tile_signoff
-run top_signoff signoff run signoff/puffin_dts.toml -j "$THREADS" --record
+background top_signoff signoff run signoff/puffin_dts.toml -j "$THREADS" --record
+background window_mutants make window-mutants NUM_CORES=4
 run top_floorplan_targets make check-floorplan LEVEL=puffin_dts
 run top_scan_shift make scan-shift LEVEL=puffin_dts
 run top_flat_timing make flat-timing LEVEL=puffin_dts
 run top_equivalence make equiv LEVEL=puffin_dts
 run top_clock_report make clock-report LEVEL=puffin_dts
-run handoff make handoff LEVEL=puffin_dts NUM_CORES="$FLOW_THREADS"
+run reset_x make reset-x
+finish top_signoff
+run handoff make views handoff LEVEL=puffin_dts NUM_CORES="$FLOW_THREADS"
 run check_views make check-views LEVEL=puffin_dts
 run check_views_cases make check-views-cases LEVEL=puffin_dts
-fi
-
-# TOP OF RELEASE 1.1
-if [[ " $LEVELS " == *" puffin_dts_eco1 "* ]]; then
-ECO=(LEVEL=puffin_dts VARIANT=eco1)
-run eco1_layout make eco1 LEVEL=puffin_dts NUM_CORES="$FLOW_THREADS"
-run eco1_feed_points make feed-points "${ECO[@]}"
-background eco1_mutants make eco1-mutants NUM_CORES=4
-finish tile_signoff
-background eco1_signoff signoff run signoff/puffin_dts_eco1.toml -j "$THREADS" --record
-run eco1_floorplan_targets make check-floorplan "${ECO[@]}"
-run eco1_scan_shift make scan-shift "${ECO[@]}"
-run eco1_flat_timing make flat-timing "${ECO[@]}"
-run eco1_equivalence make equiv "${ECO[@]}"
-run eco1_clock_report make clock-report "${ECO[@]}"
-run eco1_reset_x make reset-x "${ECO[@]}"
-finish eco1_signoff
-run eco1_handoff make views handoff "${ECO[@]}" NUM_CORES="$FLOW_THREADS"
-run eco1_check_views make check-views "${ECO[@]}"
-run eco1_check_views_cases make check-views-cases "${ECO[@]}"
-fi
-
-# RESET SIMULATION OF 1.0
-run reset_x make reset-x
+run power_report make power-report LEVEL=puffin_dts
 finish "${!running[@]}"
+
+# RELEASE BARS
+if [ ! -s signoff/pending ]; then
+  run tile_release signoff run signoff/puffin_tile.toml -j "$THREADS" --release --out build/signoff_release/puffin_tile
+  run top_release signoff run signoff/puffin_dts.toml -j "$THREADS" --release --out build/signoff_release/puffin_dts
+else
+  echo "release bars not run: signoff/pending lists $(grep -c . signoff/pending) open items"
+fi
 
 passed=0
 failed=0

@@ -2,40 +2,39 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-SOURCE=build/eco1/src
-CONFIG=signoff/puffin_dts_eco1.toml
-DESIGN=designs/puffin_dts_eco1.json
+CONFIG=signoff/puffin_dts.toml
+DESIGN=design.json
 LANES=${LANES:-4}
 start=$SECONDS
 
 # The design files name their sources from the project's root, so the work
 # folder must lie inside it.
-OUT=$(realpath -m -s --relative-to=. "${ECO1_MUTANTS_DIR:-build/eco1_mutants}")
+OUT=$(realpath -m -s --relative-to=. "${WINDOW_MUTANTS_DIR:-build/window_mutants}")
 if [[ $OUT == ..* || $OUT == /* ]]; then
-  echo "eco1_mutants: FAIL, $OUT is outside the project"
+  echo "window_mutants: FAIL, $OUT is outside the project"
   exit 1
 fi
 
 # INPUTS
-for file in "$SOURCE/rtl/puffin_dts.sv" "$SOURCE/tb/puffin_dts_bench.sv" "$CONFIG" "$DESIGN"; do
+for file in rtl/puffin_dts.sv tb/puffin_dts_bench.sv "$CONFIG" "$DESIGN"; do
   if [ ! -f "$file" ]; then
-    echo "eco1_mutants: FAIL, missing $file (make eco1-src makes the patched copy)"
+    echo "window_mutants: FAIL, missing $file"
     exit 1
   fi
 done
 shopt -s nullglob
-if [ -n "${ECO1_MUTANTS:-}" ]; then
-  read -r -a MUTANTS <<< "$ECO1_MUTANTS"
+if [ -n "${WINDOW_MUTANTS:-}" ]; then
+  read -r -a MUTANTS <<< "$WINDOW_MUTANTS"
 else
-  MUTANTS=(tests/cases/eco1_mutant_*.patch)
+  MUTANTS=(tests/cases/window_mutant_*.patch)
 fi
 if [ ${#MUTANTS[@]} -eq 0 ]; then
-  echo "eco1_mutants: FAIL, no mutant"
+  echo "window_mutants: FAIL, no mutant"
   exit 1
 fi
 for patch in "${MUTANTS[@]}"; do
   if [ ! -f "$patch" ]; then
-    echo "eco1_mutants: FAIL, missing $patch"
+    echo "window_mutants: FAIL, missing $patch"
     exit 1
   fi
 done
@@ -43,23 +42,24 @@ rm -rf "$OUT"
 mkdir -p "$OUT"
 
 # ONE CASE
-# A copy of the patched sources, with the mutant applied, gets a design file
-# and a configuration of its own, and the sign-off's design and bench checks
-# run on it. The verdict file holds pass, fail with the failing runs, or error.
+# A copy of the sources, with the mutant applied, gets a design file and a
+# configuration of its own, and the sign-off's design and bench checks run on
+# it. The verdict file holds pass, fail with the failing runs, or error.
 run_case() {
   local name=$1
   local patch=$2
   local dir=$OUT/$name
   mkdir -p "$dir"
-  cp -r "$SOURCE" "$dir/src"
+  mkdir -p "$dir/src"
+  cp -r rtl model tb "$dir/src/"
   if [ -n "$patch" ] && ! patch -p1 -d "$dir/src" --batch --fuzz=0 --no-backup-if-mismatch < "$patch" > "$dir/patch.log" 2>&1; then
     echo "error, the patch does not apply" > "$dir/verdict"
     return
   fi
-  sed "s|\"$SOURCE/|\"$dir/src/|g" "$DESIGN" > "$dir/design.json"
+  sed -E "s#\"(rtl|model|tb)/#\"$dir/src/\\1/#g" "$DESIGN" > "$dir/design.json"
   sed "s|^design = .*|design = \"$dir/design.json\"|" "$CONFIG" > "$dir/signoff.toml"
-  if grep -q "\"$SOURCE/" "$dir/design.json" || ! grep -q "^design = \"$dir/design.json\"" "$dir/signoff.toml"; then
-    echo "error, the design file still names $SOURCE" > "$dir/verdict"
+  if grep -Eq "\"(rtl|model|tb)/" "$dir/design.json" || ! grep -q "^design = \"$dir/design.json\"" "$dir/signoff.toml"; then
+    echo "error, the design file still names the project's sources" > "$dir/verdict"
     return
   fi
   signoff run "$dir/signoff.toml" --only design,bench -j 1 --out "$dir/signoff" > "$dir/signoff.log" 2>&1 || true
@@ -113,7 +113,7 @@ for dir in "$OUT"/*/; do
   fi
 done
 if [ $status -ne 0 ]; then
-  echo "eco1_mutants: FAIL after $((SECONDS - start)) s, see $OUT"
+  echo "window_mutants: FAIL after $((SECONDS - start)) s, see $OUT"
   exit 1
 fi
-echo "eco1_mutants: unmutated copy passed and all ${#MUTANTS[@]} mutants were caught, in $((SECONDS - start)) s"
+echo "window_mutants: unmutated copy passed and all ${#MUTANTS[@]} mutants were caught, in $((SECONDS - start)) s"

@@ -1,2 +1,0 @@
-read_db $::env(ODB_FILE)
-write_verilog -remove_cells $::env(FILL_CELLS) $::env(NETLIST_FILE)

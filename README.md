@@ -16,21 +16,22 @@ run's byte for byte. The ECO's 499 cells are too few to show at this scale.
 
 ## Status
 
-**Release 1.1 is commit `d515000` (tag `v1.1`), signed off at `puffin_tile` and `puffin_dts_eco1`.** It adds PAIR_Z_LIMIT at 0x014 and
-the z window to the candidate rule (specification, section Release 1.1) as an ECO on release
-1.0's routed top: 1.0's RTL and scripts stay as they are, the change is a patch in `eco/eco1/`,
-and `make eco1 LEVEL=puffin_dts` applies it to 1.0's layout. `make signoff` from a clean checkout
-of `d515000` (record `signoff_04_clean_checkout`) rebuilt the tile and 1.0's top, found the top's
-DEF equal to 1.0's release DEF byte for byte, made the ECO (499 cells added, 3 of 1.0's removed,
-none moved, 946 nets rerouted against the bound of 1,300), and gave SIGNOFF PASS at `puffin_tile` and at `puffin_dts_eco1`; all 22 steps of the run passed, the project's own checks on the ECO'd top among them. It took
-3 h 25 min. The table below comes from that run unless the row names another record. One item
-is open, the top's global-route overflow of release 1.0, and stands in `signoff/pending`, so the
-sign-off command's release bars (`--release`) were not run. The [release notes 1.1](doc/release_notes_1_1.rst)
-say what 1.1 changes, what was run for it and what was not.
+**Main holds release 2.0 in progress: release 1.1's function on a smaller die.** Release 1.1's
+RTL, bench and model patches are now part of `rtl/`, `tb/` and `model/` (record
+`top_20_release_2_fold`, whose synthesized top equals 1.1's patched synthesis byte for byte and
+is proved equal to it register by register), and the ECO stage has left the sources. The
+release's goal is a die of at most 4.88 mm2 (1.0's and 1.1's is 5.088 mm2) at power of at most
+168.8 mW in the sign-off's analysis, with every target of the specification as in 1.0
+(specification, section Release 2.0). Nothing of 2.0 is signed off yet. The table below is still
+release 1.1's, from its release run (record `signoff_04_clean_checkout`), unless a row names
+another record.
 
-**Release 1.0 is commit `e84aa6b` (tag `v1.0`)**, signed off at both levels by its own clean
-`make signoff` (record `signoff_03_clean_checkout`), and still builds from its tag; its
-[release notes](doc/release_notes.rst) stand.
+**Release 1.1 is commit `d515000` (tag `v1.1`)**, signed off at `puffin_tile` and
+`puffin_dts_eco1`: PAIR_Z_LIMIT at 0x014 and the z window, made as an ECO on release 1.0's routed
+top. **Release 1.0 is commit `e84aa6b` (tag `v1.0`)**, signed off at both levels. Each builds
+from its tag with that commit's own `make signoff`, and its release notes
+([1.0](doc/release_notes.rst), [1.1](doc/release_notes_1_1.rst)) stand. The global-route overflow
+of 1.0's top (4 tracks on 4 edges) stayed open in both, so their release bars were not run.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -91,11 +92,6 @@ Open:
   `current_copy_open` and `stage_b_valid` in the cut's room check). Record
   `function_01_coverage_mutants` explains each. `stall_room` is now caught by `make six-tiles-mutant`,
   a run of the bench at six tiles outside the sign-off's bench, in CI.
-- Release 1.1: the ECO's own compare and its proof of the ECO netlist leave the multipliers'
-  partial-product registers undecided by their solver (105 points in the release run); the patch
-  does not touch them, and the sign-off's equiv and rtl checks and the project's equivalence check
-  prove the ECO'd top against the patched RTL. `entry_valid[1:0]` of the sorter are copied rather
-  than kept behind a gate, being smaller so.
 - Bench weaknesses of 1.1: no random run produces a saturated `zs`, only the directed cases do, and
   the mix case covers only a pair threshold written before a limit.
 - The four-state reset simulation of the top passes with its bad case
@@ -117,15 +113,12 @@ simulation and equivalence tools, their versions and the step each runs are list
   by stage in `build/LEVEL/`. The top reads the tile's views from `make views LEVEL=puffin_tile`.
 - `make size-table LEVEL=puffin_tile|puffin_dts` counts the synthesized level by unit, with the
   planned placed cells and a review of constant, unread and equal registers.
-- `.ci/run` is the test command. It installs what is missing and runs `scripts/ci.sh` in three lanes
-  side by side: release 1.1's patch and its patched copy's bench at 3 threads, the top's function
-  checks with coverage and mutants at 8 threads, and at 4 threads
+- `.ci/run` is the test command. It installs what is missing and runs `scripts/ci.sh` in two lanes
+  side by side: the top's function checks with coverage and mutants at 8 threads, and at 4 threads
   the tile's function checks, the tile through placement with its floorplan targets, equivalence
-  and early constraint checks, the four-state reset simulations, the top through placement with
-  its floorplan targets, and bad inputs that must fail (floorplan settings, the size table, the
-  clock report before a tree, the pin table, the clone table). A trial from a clean clone with an
-  empty HOME, commit `658d985`, passed its 17 steps in 802 s (13.4 minutes); one of `e84aa6b`
-  took 790 s with the release run's sign-off of the top beside it.
+  and early constraint checks, the four-state reset simulations, the six-tile run and its mutant,
+  the top through placement with its floorplan targets, and bad inputs that must fail (floorplan
+  settings, the size table, the clock report before a tree, the pin table, the clone table).
 - `make handoff LEVEL=puffin_dts` collects what chip integration receives in `build/handoff/`, with
   a manifest, once both levels are built with `make finish views`. `make check-views LEVEL=puffin_dts`
   checks the abstract and the timing views against the layout, and `make check-views-cases` runs
@@ -134,18 +127,13 @@ simulation and equivalence tools, their versions and the step each runs are list
   clock gate's registers, the ungated registers, the SRAMs and the tiles): buffers, levels and
   latency at the slow corner, with the path to the latest register. `CLOCK_REPORT_ODB`, `_SDC` and
   `_SPEF` point it at another stage; without a SPEF it estimates the wires.
-- `make signoff` is release 1.1's run (`scripts/signoff_all.sh`): it rebuilds the tile and 1.0's
-  top to GDS, checks the top's DEF against release 1.0's, makes the ECO, runs the sign-off command
-  with `--record` on `puffin_tile` and `puffin_dts_eco1`, the project's own checks on the tile and
-  on the ECO'd top, the window's mutants, the hand-off from the ECO'd top and its view check.
-  `LEVELS="puffin_tile puffin_dts"` signs off 1.0's top instead; 1.0 itself builds from its tag.
-- Release 1.1: `make eco1-src` applies `eco/eco1/*.patch` to a copy of the RTL, model and benches
-  in `build/eco1/src`; `make eco1-synth|eco1-points|eco1-patch|eco1-layout|eco1-finish|eco1-verify
-  LEVEL=puffin_dts`, or `make eco1` for all of them, synthesize it, find the ECO points, patch 1.0's
-  routed top and check the result against the patched synthesis (`flow/eco/`,
-  `scripts/eco_*.py`). The project's checks take `VARIANT=eco1` to run on the ECO'd top
-  (`scripts/eco1_checks.sh` runs them all), and `make eco1-mutants` runs the window's own mutants
-  (`tests/cases/eco1_mutant_*.patch`) through the patched bench.
+- `make signoff` (`scripts/signoff_all.sh`) rebuilds both levels to GDS, runs the sign-off
+  command with `--record` on `puffin_tile` and `puffin_dts`, the project's own checks on both
+  levels, the window's mutants, the hand-off and its view check and the power report, and the
+  sign-off's release bars when `signoff/pending` is empty.
+- `make window-mutants` applies each mutant of the pair z window (`tests/cases/window_mutant_*.patch`)
+  to a copy of the RTL and runs the top bench on it; every mutant must fail a run and the copy
+  without one must pass.
 - `make six-tiles` runs the top bench's stall run at six tiles, where the loop holds for cut room,
   and `make six-tiles-mutant` shows it catch the `stall_room` mutant.
 - `make fanout-report` lists high-fanout registers with their loads and slack on the placed level,
