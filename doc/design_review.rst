@@ -250,3 +250,104 @@ listed, and the specification, section Release 1.1, follows it.
      - The ECO's sign-off configuration names ``u_apb_regs.pair_z_limit`` in the crossing.
      - the sign-off's crossings check on ``puffin_dts_eco1``
 
+
+Release 2.0
+-----------
+
+The plan's section on release 2.0, area recovery on a smaller die, was reviewed once before design
+work by one reviewer who had the requirements, the plan and the documents and records of 1.0 and
+1.1, and who hunted across ordinary operation, limits and mode changes, and budgets. The nine
+findings below are the plan's rows 20 to 28, numbered 24 to 32 here. The plan was fixed as
+listed, and the specification, section Release 2.0, follows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 24
+     - The die target has no source. A die of 4.58 mm2 needs 0.508 mm2, 12.2% of the 4.17 mm2 of
+       tiles and top logic. Flops are 42% of the tile's cell area and 60% of the top's and stay,
+       so 12% of the whole would be 21% of the tile's other cells and 31% of the top's. The listed
+       changes give 3 to 6% per level, 0.13 to 0.25 mm2, a die of 4.84 to 4.96 mm2.
+     - serious
+     - The target is 4.88 mm2, 4% below 1.0. Where the area is comes from the unit tables, and
+       each level's budget is set from measured changes before the freeze.
+     - the unit size tables of 1.1 and 2.0 side by side (specification, section Release 2.0;
+       record ``top_21_where_the_area_is``); the release run's die
+   * - 25
+     - Changes judged on placed timing give the routed margin away. 1.0 lost 0.34 to 0.47 ns from
+       placement to route (tile +1.050 placed, +0.587 routed; top +0.738, +0.398), and routed
+       builds of one top spread from +0.375 to +0.671 ns. A change accepted at 1.0's placed gate of
+       -0.42 ns routes near -0.8 ns.
+     - serious
+     - Each change is judged on a routed layout's slack at the slow corner. Where a placed figure
+       must do, the gate is +0.5 ns in the tile and +0.7 ns in the top. The freeze needs both
+       levels routed with setup and hold met.
+     - the run record of each change, with its routed slack; the freeze's routed runs
+   * - 26
+     - Nothing can see a cycle shift against 1.1. The top bench checks an event's beats at
+       ``cand_last``, and ``event_cycles`` is a difference of ``cand_last`` times. A pair unit
+       change that adds a stage and moves the zs, tag and valid lines with it shifts every
+       ``cand_valid`` and ``cand_last`` by one cycle, and all twelve runs still pass at 1,020
+       cycles. Changed units meet 1.1 only in the directed cases, and no random run saturates
+       ``zs``.
+     - serious
+     - A project script runs every locked tile and top run with the same seeds on 1.1's and 2.0's
+       RTL, records every port in every cycle and fails at the first difference. Each changed unit
+       is proved against its 1.1 version, or run against the plain product where the equivalence
+       checker leaves it undecided. A run with saturated ``zs`` on random pairs stands beside the
+       locked runs.
+     - ``make compare-1-1``, seen to fail on ``tests/cases/compare_shift_cycle.patch``;
+       ``make unit-proofs``; ``make saturated-zs``
+   * - 27
+     - Synthesis retiming cannot be proved here. Copies of the tile's dz bits, loaded through the
+       ``pipe_en`` clock gate without a reset, left the equivalence checker without an answer after
+       318 s (record ``tile_06_register_clones``), and the top's copy after 1,005 s (record
+       ``top_13_register_clones``): a copy and its original differ from power-up to the first
+       enabled edge, and again after a core reset alone. Retimed registers in the same pipelines
+       would leave the equivalence check failing and break the stage and copy tables, which find
+       registers by their RTL names.
+     - serious
+     - No synthesis retiming. Registers move only in the RTL, and synthesis keeps every register.
+     - ``make equiv`` at both levels and the sign-off's equiv and rtl checks on each netlist; the
+       stage table and the copy table on the release layouts
+   * - 28
+     - The first commit cannot pass on its own. The RTL patch under 1.0's bench fails ``settings``
+       and ``core_reset`` (row 19), the locked bench and model differ from 1.0's, and the top's
+       crossing list lacks the fourth setting (row 23).
+     - minor
+     - RTL, bench and model patches and the crossing entry land in one commit (``1a7a9f5``).
+     - the sign-off's lock, design and bench checks on that commit (record
+       ``top_20_release_2_fold``); CI
+   * - 29
+     - No overflow on a smaller die is stricter than 1.0 reached. 1.0 ended at 4 tracks on 4
+       edges after four attempts, where the hand-out bus turns at tile 3 and beside the west cut
+       macro.
+     - minor
+     - The north channel, the gap west of the cut macro and the copy regions keep 1.0's sizes,
+       and a global route of the first 2.0 floorplan is read before the freeze.
+     - the global-route report of the first 2.0 floorplan and of the release layout
+   * - 30
+     - "Power must not rise" has two baselines: the sign-off gives 168.8 mW, the project's power
+       report 145 mW.
+     - minor
+     - The goal is the sign-off's figure, ``power_mw`` at most 168.8.
+     - the release run's goals
+   * - 31
+     - A run in a new bench file is an extra bench, which the release bars leave out of coverage
+       and mutants.
+     - minor
+     - The twelve locked runs meet the coverage and mutant bars on their own.
+     - the release run's coverage and mutants
+   * - 32
+     - Two things would drop out of the checked set: the 2.0 die is not in the locked limits, and
+       the window's ten mutants would leave main with the ECO stage.
+     - minor
+     - The project's configurations carry the die goal until the outline joins the locked limits,
+       and the mutants move onto ``rtl/`` and run in ``make signoff``.
+     - the release run's goals; ``make window-mutants`` in ``make signoff``
