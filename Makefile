@@ -480,3 +480,4 @@ WINDOW_MUTANTS_DIR ?= build/window_mutants
 window-mutants:
 	WINDOW_MUTANTS_DIR=$(WINDOW_MUTANTS_DIR) LANES=$(NUM_CORES) scripts/window_mutants.sh
 include scripts/layout_cells.mk
+include scripts/compare.mk

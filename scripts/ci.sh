@@ -105,6 +105,12 @@ main_lane() {
   # TOP AT SIX TILES
   # The phase-15 hold for cut room occurs only with six tiles. The step with
   # the stall_room mutant passes only when its run fails.
+  # COMPARISON WITH RELEASE 1.1
+  # Every locked run on 1.1's RTL and on this one, port by port and cycle by
+  # cycle; the case shifts the pair results by a cycle and must fail.
+  step compare_1_1 make compare-1-1 NUM_CORES=3
+  step compare_1_1_case make compare-1-1-case NUM_CORES=3
+
   step six_tiles make six-tiles
   step six_tiles_mutant make six-tiles-mutant
 
@@ -142,7 +148,7 @@ cat "$OUT/lane_main.txt" "$OUT/lane_function.txt"
 # SUMMARY
 # Every step writes its status, so a step that never ran counts as failed.
 expected="tile_function size_table_bad_case pin_table_bad_case clone_table_bad_case top_function tile_place tile_floorplan_targets tile_equivalence reset_x reset_x_cases tile_early
-  six_tiles six_tiles_mutant tile_views top_synth top_early top_place top_floorplan_targets floorplan_bad_case clock_report_bad_case"
+  compare_1_1 compare_1_1_case six_tiles six_tiles_mutant tile_views top_synth top_early top_place top_floorplan_targets floorplan_bad_case clock_report_bad_case"
 passed=0
 failed=0
 failures=""

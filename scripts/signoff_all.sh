@@ -73,6 +73,8 @@ run top_feed_points make feed-points LEVEL=puffin_dts
 finish tile_signoff
 background top_signoff signoff run signoff/puffin_dts.toml -j "$THREADS" --record
 background window_mutants make window-mutants NUM_CORES=4
+run compare_1_1 make compare-1-1 NUM_CORES=3
+run compare_1_1_case make compare-1-1-case NUM_CORES=3
 run top_floorplan_targets make check-floorplan LEVEL=puffin_dts
 run top_scan_shift make scan-shift LEVEL=puffin_dts
 run top_flat_timing make flat-timing LEVEL=puffin_dts
