@@ -481,3 +481,4 @@ window-mutants:
 	WINDOW_MUTANTS_DIR=$(WINDOW_MUTANTS_DIR) LANES=$(NUM_CORES) scripts/window_mutants.sh
 include scripts/layout_cells.mk
 include scripts/compare.mk
+include scripts/saturated_zs.mk

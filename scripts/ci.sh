@@ -111,6 +111,12 @@ main_lane() {
   step compare_1_1 make compare-1-1 NUM_CORES=3
   step compare_1_1_case make compare-1-1-case NUM_CORES=3
 
+  # SATURATED ZS
+  # Random pairs that saturate zs at both ends under random limits, and a
+  # case that takes -32768 wrongly, which the locked runs miss.
+  step saturated_zs make saturated-zs
+  step saturated_zs_case make saturated-zs-case
+
   step six_tiles make six-tiles
   step six_tiles_mutant make six-tiles-mutant
 
@@ -148,7 +154,7 @@ cat "$OUT/lane_main.txt" "$OUT/lane_function.txt"
 # SUMMARY
 # Every step writes its status, so a step that never ran counts as failed.
 expected="tile_function size_table_bad_case pin_table_bad_case clone_table_bad_case top_function tile_place tile_floorplan_targets tile_equivalence reset_x reset_x_cases tile_early
-  compare_1_1 compare_1_1_case six_tiles six_tiles_mutant tile_views top_synth top_early top_place top_floorplan_targets floorplan_bad_case clock_report_bad_case"
+  compare_1_1 compare_1_1_case saturated_zs saturated_zs_case six_tiles six_tiles_mutant tile_views top_synth top_early top_place top_floorplan_targets floorplan_bad_case clock_report_bad_case"
 passed=0
 failed=0
 failures=""

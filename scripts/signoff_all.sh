@@ -75,6 +75,8 @@ background top_signoff signoff run signoff/puffin_dts.toml -j "$THREADS" --recor
 background window_mutants make window-mutants NUM_CORES=4
 run compare_1_1 make compare-1-1 NUM_CORES=3
 run compare_1_1_case make compare-1-1-case NUM_CORES=3
+run saturated_zs make saturated-zs
+run saturated_zs_case make saturated-zs-case
 run top_floorplan_targets make check-floorplan LEVEL=puffin_dts
 run top_scan_shift make scan-shift LEVEL=puffin_dts
 run top_flat_timing make flat-timing LEVEL=puffin_dts
