@@ -2203,6 +2203,10 @@ release 1.0's routed top: 1.0's RTL, constraints, synthesis script and layout sc
 are, so that ``make`` still builds 1.0's top, and the change is applied to that layout by a
 script. The tile does not change and keeps its 1.0 layout, views and sign-off run.
 
+Since release 2.0 the change is part of the sources (section `Release 2.0: area recovery`_), and
+the ECO stage described here builds from tag ``v1.1`` (``d515000``) with that commit's own
+``make signoff``.
+
 Function
 --------
 
@@ -2422,8 +2426,8 @@ patched model when its event comes out, and each must be seen.
      - a random limit in each round, from a random source of its own so that 1.0's traffic is
        unchanged; a run fails if no pair falls outside the window
 
-``make eco1-mutants`` applies ten mutants of the changed logic (``tests/cases/eco1_mutant_*.patch``)
-to copies of the patched sources and runs the bench on each: the window dropped from the sorter's
+``make window-mutants`` (``make eco1-mutants`` in release 1.1) applies ten mutants of the changed
+logic (``tests/cases/window_mutant_*.patch``) to copies of the sources and runs the bench on each: the window dropped from the sorter's
 gate or applied to the valid bits only, ``<`` in place of ``<=``, -32768 taken as passing or as
 32767, the limit taken from the core's register or from the cut's hand-off port instead of the
 event's descriptor, a reset value of 0x7FFF, and 0x014 left out of the wait set or the error set.
@@ -2442,3 +2446,147 @@ whole), and are kept for the smaller patch above:
 - nets rerouted at most 1,300: twice the patch's new nets, rewired pins and new registers
   (2 x (520 + 29 + 97)), since each brings about one net of 1.0 that gains or loses a pin or that
   the router moves aside.
+
+Release 2.0: area recovery
+==========================
+
+The experiment pays for die area on a shared reticle, and the next reticle takes a respin.
+Release 2.0 keeps release 1.1's function, ports, clocks, targets and four tiles, and moves to a
+die of at most 4.88 mm2, 4% below 1.0's 5.088 mm2. Every target of this specification holds as
+in 1.0, with the same derates, uncertainties and hold margins into the SRAMs, full scan and clock
+gating, the tile latency of 16 and the seven SRAMs. What is seen at every port, cycle by cycle,
+is release 1.1's in every bench run.
+
+Sources of release 2.0
+----------------------
+
+Release 1.1's RTL, bench and model patches are part of ``rtl/``, ``tb/`` and ``model/``, and the
+top's synthesized netlist from them was release 1.1's patched synthesis byte for byte (record
+``top_20_release_2_fold``). The bench and model are locked as they are. The ECO stage left the
+sources; 1.0 builds from tag ``v1.0`` (``e84aa6b``) and 1.1 from tag ``v1.1`` (``d515000``).
+
+Registers move only in the RTL. Synthesis keeps every register and does no retiming, because the
+pipelines load through clock gates without a reset, and a retimed or copied register cannot be
+proved against its original from power-up (records ``tile_06_register_clones`` and
+``top_13_register_clones``).
+
+Area changes
+------------
+
+Flops are 42% of the tile's cell area and 61% of the top's after layout, and they are the
+pipeline that the latency, the word widths and full scan fix. The area therefore comes from the
+logic between them and from what layout adds (record ``top_21_where_the_area_is``). Each change
+was judged on a routed layout's slack at the slow corner (record ``top_22_area_changes``):
+
+- Squares from half squares. A square ``a * a`` with ``a = h * 2^k + l`` is taken as
+  ``h^2 * 2^2k + 2 h l * 2^k + l^2``, where the two half squares sit in one word and only one half
+  product is left, about half the partial products of the general form. ``puffin_multiplier``
+  builds its squares so (parameter ``SQUARE``): the distance square and the two residual squares
+  of each chi-square datapath, in the tile and in the pair unit. The pair arithmetic builds its
+  two slope squares in stage 2 the same way, with ``h`` = bits 13 to 7 and ``l`` = bits 6 to 0.
+  Bit 1 of a square is always 0 and is not registered.
+- The flow times ``scan_en`` at the core period with the whole period inside the top, where it had
+  40% of the period outside as the scan ports have. No sign-off mode times ``scan_en``, and its
+  shift budget is 24 ns inside a 40 ns cycle.
+
+Synthesis effort and goal were tried at both levels and left as they were, since what they gave
+cost nearly all of the estimate's margin. The flops stay: the tag and difference lines carry
+fields from the cut memory's single read port to the sorter and the chi-square, and the
+reciprocal's seed would need a second table to be carried as its index.
+
+Release 1.1 and 2.0 by unit
+---------------------------
+
+.. list-table:: Synthesized, release 1.1 and 2.0 (``make size-table``)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - unit
+     - 1.1 cells / flops
+     - 1.1 area (um2)
+     - 2.0 cells / flops
+     - 2.0 area (um2)
+   * - tile: distance products
+     - 4,806 / 272
+     - 57,254
+     - 4,381 / 271
+     - 53,313
+   * - tile: residual squares
+     - 2,071 / 148
+     - 25,834
+     - 1,239 / 148
+     - 17,775
+   * - tile: other units
+     - 14,059 / 1,885
+     - 208,359
+     - 14,081 / 1,885
+     - 208,246
+   * - **tile**
+     - **20,936 / 2,305**
+     - **291,447**
+     - **19,701 / 2,304**
+     - **279,334**
+   * - top: pair chi-square datapath
+     - 20,316 / 1,806
+     - 265,828
+     - 19,046 / 1,805
+     - 253,139
+   * - top: pair products, zs and side lines
+     - 7,418 / 872
+     - 105,778
+     - 6,634 / 868
+     - 98,355
+   * - top: other units
+     - 19,653 / 8,697
+     - 529,580
+     - 19,554 / 8,697
+     - 528,332
+   * - **top's own logic**
+     - **47,387 / 11,375**
+     - **901,186**
+     - **45,234 / 11,370**
+     - **879,826**
+
+After layout the tile's cells are 319,911 um2 placed (release 1.1: 332,043) and 332,124 um2 routed
+(345,266), and the top's own 1,096,714 um2 placed (1,122,555) and 1,158,906 um2 routed (1,181,550).
+
+Budgets and outline of release 2.0
+----------------------------------
+
+The outline follows 1.0's rules. The tile's core holds its placed cells at 62%: 516,624 um2,
+86 rows by 3,311 sites, in a tile of 1,598.88 by 332.64 um (531,852 um2), against a cell-area
+budget of 320,500 um2 placed. The top's die narrows by the tile's 54.72 um, so that the 63 um
+gap west of the cut macro and the cut and pair region between the cut macros keep their widths,
+and the south channel gives up 11 rows (41.58 um), so that the north channel (170 um with the
+halo) and the copy regions (100 um) keep theirs. The planned die is 2,415.28 by 2,018.42 um,
+4.875 mm2 and 1.197:1, with a budget of 1,100,000 um2 for the top's own cells placed, 59.6% of its
+1,845,047 um2 of rows. The sign-off configurations carry the die (at most 4,880,000 um2 at the
+top, 532,000 um2 for the tile) and the power (at most 168.8 mW, release 1.1's sign-off figure at
+the typical corner) as goals of the release.
+
+The first global route of this floorplan ends with overflow in the north channel
+(record ``top_22_area_changes``), which the release must bring to none.
+
+RTL freeze of release 2.0
+-------------------------
+
+The RTL of release 2.0 is frozen at commit ``fb75b21``, where both levels route with setup and
+hold met: the tile at +0.697 and +0.053 ns, the top at +0.576 and +0.088 ns in the sign-off's
+slack check at the slow and fast corners (record ``top_22_area_changes``).
+
+Checks of release 2.0
+---------------------
+
+- ``make compare-1-1`` runs every locked tile and top run, with its seed, on release 1.1's RTL
+  (built from ``d515000`` and its ECO patch) and on this one, records every port in every cycle
+  and fails at the first difference. ``make compare-1-1-case`` shifts the pair results by one
+  cycle, which the locked benches pass, and must see it fail.
+- ``make unit-proofs`` proves each changed unit equal to its 1.1 version at the unit's ports, and
+  runs a multiplier that the equivalence checker leaves undecided against the plain product.
+- ``make saturated-zs`` runs random pairs whose ``zs`` saturates at both ends under random limits,
+  in a bench file of its own beside the locked runs.
+- The four-state reset simulation runs on RTL and on the synthesized netlists of both levels, and
+  an access bench makes APB accesses and offers beats after the release, so that an unknown
+  ``presetn`` fails (``make reset-x-cases``).
+- The twelve locked runs meet the coverage and mutant bars on their own, and the window's ten
+  mutants run in ``make signoff`` (``make window-mutants``).

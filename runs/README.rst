@@ -354,3 +354,33 @@ corner (hold), in func mode unless the row says otherwise.
        tracks
      - 0 router violations, DRC clean at both levels
      - tile 345,266, ECO'd top 1,186,452 (own cells)
+   * - ``top_20_release_2_fold``
+     - top, release 2.0
+     - release 1.1's patches taken into the sources; synthesized top equal to 1.1's patched
+       synthesis byte for byte, proved register by register; flow build to GDS
+     - +0.58 (flow, finish)
+     - 0
+     - not read
+     - not read
+     - 0 router violations
+     - not read
+   * - ``top_21_where_the_area_is``
+     - tile, top release 2.0
+     - release 1.1's function through the flow, cells by unit and layout cells by cause
+     - flow +0.58 (top)
+     - 0
+     - not read
+     - not read
+     - 0 router violations
+     - tile 345,266, top 1,181,550 (own cells, routed)
+   * - ``top_22_area_changes``
+     - tile, top release 2.0
+     - squares from half squares, ``scan_en``'s flow budget, first 2.0 floorplan: tile
+       1,598.88 x 332.64 um at 61.92%, die 2,415.28 x 2,018.42 um (4.875 mm2); sign-off slack
+       and electrical checks by --only
+     - tile +0.697, top +0.576
+     - 0
+     - tile +0.053, top +0.088
+     - tile 0; top 19 tracks on 19 edges (north channel, under a supply strap)
+     - 0 router violations at both levels
+     - tile 332,124, top 1,158,906 (own cells, routed)

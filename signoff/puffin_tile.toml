@@ -47,3 +47,10 @@ output_pct = [0.0, 70.0]
 name = ["rst_n", "scan_en", "test_mode", "scan_in*", "scan_out*"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
+
+# RELEASE 2.0 GOALS
+# The tile's outline at 62% placed utilization, the budget that the
+# specification's section Release 2.0 sets for the planned die.
+[[goal]]
+figure = "die_area_um2"
+max = 532000
