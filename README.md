@@ -16,15 +16,16 @@ run's byte for byte. The ECO's 499 cells are too few to show at this scale.
 
 ## Status
 
-**Main holds release 2.0 in progress: release 1.1's function on a smaller die.** Release 1.1's
-RTL, bench and model patches are now part of `rtl/`, `tb/` and `model/` (record
-`top_20_release_2_fold`, whose synthesized top equals 1.1's patched synthesis byte for byte and
-is proved equal to it register by register), and the ECO stage has left the sources. The
-release's goal is a die of at most 4.88 mm2 (1.0's and 1.1's is 5.088 mm2) at power of at most
-168.8 mW in the sign-off's analysis, with every target of the specification as in 1.0
-(specification, section Release 2.0). Nothing of 2.0 is signed off yet. The table below is still
-release 1.1's, from its release run (record `signoff_04_clean_checkout`), unless a row names
-another record.
+**Main holds release 2.0 in progress: release 1.1's function on a smaller die. Nothing of 2.0 is
+signed off yet.** Release 1.1's RTL, bench and model patches are part of `rtl/`, `tb/` and
+`model/` (record `top_20_release_2_fold`), and the ECO stage has left the sources. The squares of
+both chi-square datapaths and of the pair arithmetic are now built from half squares, and the
+flow gives `scan_en` the whole core period (record `top_22_area_changes`). The RTL is frozen
+again at `fb75b21`. The first 2.0 floorplan, commit `c410a11`, puts the die at 4.875 mm2 against
+the goal of at most 4.88 mm2 (1.0's and 1.1's is 5.088 mm2), and both levels route with setup and
+hold met; the top's global route still ends with overflow in the north channel, the open item in
+`signoff/pending`. The release's own run (`make signoff` from a clean checkout) has not been made
+(specification, section Release 2.0).
 
 **Release 1.1 is commit `d515000` (tag `v1.1`)**, signed off at `puffin_tile` and
 `puffin_dts_eco1`: PAIR_Z_LIMIT at 0x014 and the z window, made as an ECO on release 1.0's routed
@@ -33,29 +34,29 @@ from its tag with that commit's own `make signoff`, and its release notes
 ([1.0](doc/release_notes.rst), [1.1](doc/release_notes_1_1.rst)) stand. The global-route overflow
 of 1.0's top (4 tracks on 4 edges) stayed open in both, so their release bars were not run.
 
-| target | specification | measured | source |
+The 2.0 column comes from the layouts of record `top_22_area_changes` (commit `c410a11`, the
+sign-off's slack and electrical checks run alone), the 1.1 column from 1.1's release run (record
+`signoff_04_clean_checkout`), unless a cell names another source.
+
+| target | specification | release 2.0, main | release 1.1 |
 |---|---|---|---|
-| core clock | 8.316 ns (120.24 MHz), 5% OCV | met at both levels in func and shift mode, slack below | `signoff_04` |
-| setup slack, func, slow / fast corner | >= 0 | tile +0.587 / +1.590 ns; ECO'd top +0.398 / +3.369 ns; flat +0.397 ns (slow) | `signoff_04` |
-| hold slack, func, slow / fast corner | >= 0 | tile +0.212 / +0.056 ns; ECO'd top +0.257 / +0.087 ns; flat +0.090 ns (fast) | `signoff_04` |
-| scan shift, 40 ns, setup slow / hold fast | >= 0 | tile +10.173 / +0.056 ns; ECO'd top +20.543 / +0.087 ns; 13 chains shift their full length | `signoff_04` |
-| APB clock | 20 ns, asynchronous | met in the top's sign-off timing, crossings listed and checked, PAIR_Z_LIMIT's capture register among them | `signoff_04` |
-| ECO of release 1.1: cells added, moved, nets rerouted | at most 640, 0, 1,300 (specification, Release 1.1, Goals) | 499 (3 of 1.0's removed), 0, 946; frozen check: ports, pins, pin order, outline, placement and clock tree kept, with the listed exceptions | `signoff_04` |
-| `NUM_TILES` | 4 to 6, from placed cells | 4 | specification, Size and NUM_TILES |
-| placed cells | about 88,000 (first estimate); corrected plan 142,648 | 142,880 placed in 1.0: tile 22,081, top's own 54,556, without the 11 macros; the ECO'd top's own 60,403 after routing | `signoff_03`, `signoff_04` floorplan targets |
-| die | near 1.2:1 | 2,470 x 2,060 um, 5.09 mm2, 1.199:1 | `signoff_04` |
-| tile utilization | 62% placed, before the tree | 62.13% placed, 64.6% routed | `signoff_03`, `signoff_04` |
-| channels between tiles | at most 40 um | 22.68 um | `signoff_04` |
-| static IR drop | 1% in the tile, 2% in the top | tile 0.08%; ECO'd top 0.18% at sign-off's sources, 0.95% VDD and 1.38% VSS at the chip grid's feed points | `signoff_04` |
-| routing layers | tile to Metal5, top to TopMetal1 | tile Metal2 to Metal5; top Metal2 to TopMetal1, TopMetal2 unused | `signoff_04` |
-| global-route overflow at the top | none | 1.0: 4 tracks over the adjusted capacity on 4 edges, none short of tracks; the ECO's incremental route left 7 edges 8 tracks over, all with free tracks; detailed routing clean | `top_17`, `signoff_04` (open) |
-| throughput | at most 1,442 cycles an event | 1,020 cycles an event | top bench `+test=workload` |
-| tile latency | fixed, at most 18 cycles | 16, cycle-exact against the model | tile bench `+test=latency` |
-| high-fanout registers copied | from placed timing, with fanout and slack | dz and the y shift amount in the tile, the loop phase and the pair unit's zs in the top; table in the specification, section Register copies | `signoff_03` |
-| top clock tree | | ECO'd top: `clk` 1,978 buffers, 2.563 to 2.819 ns at the registers, 0.26 ns skew, 93 ps worst slew | `signoff_04` |
-| power, typical corner | | 1.0: 145 mW by `make power-report` on the workload's activity; ECO'd top 168.8 mW in the sign-off's power analysis (1.0: 168.7) | `signoff_03`, `signoff_04` |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | tile 100%, 100%, 29 of 30, 20 of 20; ECO'd top (patched copy) 100%, 100%, 29 of 30, 17 of 20; the window's 10 own mutants all caught | `signoff_04`, `function_01` |
-| CI | about 20 minutes | 13.2 minutes (790 s), 21 steps passed, beside the release run's sign-off of the ECO'd top | trial of `8cc439e` |
+| setup slack, func, slow corner | >= 0 | tile +0.697 ns, top +0.576 ns | tile +0.587 ns, ECO'd top +0.398 ns, flat +0.397 ns |
+| hold slack, func, fast corner | >= 0 | tile +0.053 ns, top +0.088 ns | tile +0.056 ns, ECO'd top +0.087 ns, flat +0.090 ns |
+| scan shift, 40 ns | >= 0 | not run | tile +10.173 / +0.056 ns, top +20.543 / +0.087 ns; 13 chains shift their full length |
+| die | at most 4.88 mm2 (release 2.0), near 1.2:1 | 2,415.28 x 2,018.42 um, 4.875 mm2, 1.197:1 | 2,470 x 2,060 um, 5.088 mm2, 1.199:1 |
+| tile utilization | 62% placed, before the tree | 61.92% (1,598.88 x 332.64 um) | 62.13% (1,653.6 x 332.64 um) |
+| cell area, synthesized | | tile 279,334 um2, top's own 879,826 um2 | tile 291,447 um2, top's own 901,186 um2 (record `top_21`) |
+| cell area, routed, without fill | | tile 332,124 um2, top's own 1,158,906 um2 | tile 345,266 um2, ECO'd top's own 1,186,452 um2 |
+| flops | | tile 2,304, top's own 11,370 | tile 2,305, top's own 11,375 |
+| power, typical corner, sign-off | at most 168.8 mW (release 2.0) | not run | 168.8 mW |
+| global-route overflow at the top | none | 19 tracks on 19 edges (open) | 4 tracks on 4 edges (1.0's route; open) |
+| channels between tiles | at most 40 um | 22.68 um | 22.68 um |
+| static IR drop | 1% in the tile, 2% in the top | not run | tile 0.08%; top 0.18%, 1.38% at the chip grid's feed points |
+| throughput | at most 1,442 cycles an event | 1,020 cycles an event (top bench `+test=workload`) | 1,020 |
+| tile latency | fixed, at most 18 cycles | 16, cycle-exact against the model (tile bench) | 16 |
+| ports against release 1.1 | every port in every cycle, every locked run | equal in all 19 runs (`make compare-1-1`) | |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | not run on 2.0's RTL outside CI | tile 100%, 100%, 29 of 30, 20 of 20; top 100%, 100%, 29 of 30, 17 of 20 |
+| CI | about 20 minutes | see below | 13.2 minutes (790 s) |
 
 Closed: the specification, interface and review documents; the reference model; the RTL of both
 levels (frozen at `5fa726d`, with three groups of registers without function removed since and
@@ -76,30 +77,32 @@ sign-off configuration with its frozen check and goals; the six-tile run that ca
 `stall_room` mutant; and the tile and the ECO'd top signed off by one `make signoff` from a clean
 checkout of `d515000`, with the project's checks on the ECO'd top all passing.
 
+Release 2.0 so far: the fold of 1.1's patches with its proof (record `top_20_release_2_fold`);
+the area by unit and the layout cells by cause (record `top_21_where_the_area_is`,
+`make layout-cells`); the squares from half squares and the first 2.0 floorplan, routed at both
+levels with setup and hold met (record `top_22_area_changes`); the comparison with 1.1 at every
+port in every cycle of the 19 locked runs (`make compare-1-1`, seen to fail on a one-cycle shift);
+a run with saturated `zs` on random pairs (`make saturated-zs`); the top's four-state reset
+simulation on its synthesized netlist and with an access bench, which now catches an unknown
+`presetn` (`make reset-x-cases`); the window's mutants on `rtl/`; and design review rows 24 to 32.
+
 Open:
-- Global-route overflow at the top: not zero after four attempts (records `top_11_route_overflow`,
-  `top_14_antenna_and_port_buffers`, `top_16_route_overflow_2`, `top_17_route_overflow_3`). The
-  release layout ends at 4 tracks over the adjusted capacity on 4 edges, one track each and none
-  short of tracks, where the hand-out bus turns down into the copy regions at tile 3's north-west
-  corner and beside the west cut macro; detailed routing is clean. Release 1.1's ECO keeps that
-  route and its incremental global route leaves 7 further edges 8 tracks over, all with free
-  tracks, again with detailed routing clean. This is the row in `signoff/pending`, and the reason
-  the release bars were not run for either release.
-- The loop phase's copy in the top gained no slack on the release layout (its worst bit lost
-  0.15 ns, with over 2 ns to spare); it stays in 1.0 (specification, section Register copies).
-- The size against the first estimate of about 88,000: the corrected plan of 142,648 stands.
+- Global-route overflow at the top. The first 2.0 floorplan ends at 19 tracks over on 19 edges,
+  nearly all in one column of the north channel under a supply strap, with detailed routing clean;
+  three placement changes made it worse (record `top_22_area_changes`). Release 1.0 ended at 4 on
+  4 after four attempts. This is the row in `signoff/pending`.
+- Release 2.0's own `make signoff` from a clean checkout, and with it the scan shift, flat timing,
+  IR drop, power against the goal of 168.8 mW, coverage and mutants on the release layouts,
+  the hand-off views and the release notes 2.0.
+- The register copies are not yet derived again from 2.0's placed timing; the copies of 1.0 stand
+  (specification, section Register copies).
+- The size against the first estimate of about 88,000: the corrected plan stands.
 - Three of the top's control mutants survive in the sign-off's draw (`stall_room`,
   `current_copy_open` and `stage_b_valid` in the cut's room check). Record
-  `function_01_coverage_mutants` explains each. `stall_room` is now caught by `make six-tiles-mutant`,
+  `function_01_coverage_mutants` explains each. `stall_room` is caught by `make six-tiles-mutant`,
   a run of the bench at six tiles outside the sign-off's bench, in CI.
-- Bench weaknesses of 1.1: no random run produces a saturated `zs`, only the directed cases do, and
-  the mix case covers only a pair threshold written before a limit.
-- The four-state reset simulation of the top passes with its bad case
-  `tests/cases/reset_x_unknown_presetn.f` applied, so an unknown `presetn` is not caught there
-  (the `rst_n` case is caught). The top's runs are on the RTL, where an unknown reset reads as
-  false in an `if` statement, so an APB register whose reset stays unknown takes its next value
-  as if released; the tile has a run on its synthesized netlist as well, the top has none. This
-  predates 1.1 and is not yet mended.
+- Bench weakness: the mix case of the locked bench covers only a pair threshold written before a
+  limit.
 
 ## Using it
 
@@ -131,6 +134,15 @@ simulation and equivalence tools, their versions and the step each runs are list
   command with `--record` on `puffin_tile` and `puffin_dts`, the project's own checks on both
   levels, the window's mutants, the hand-off and its view check and the power report, and the
   sign-off's release bars when `signoff/pending` is empty.
+- `make compare-1-1` runs every locked tile and top run with its seed on release 1.1's RTL (built
+  from `d515000` and its ECO patch) and on this one, and fails at the first port that differs in
+  any cycle; `make compare-1-1-case` must see it fail on a one-cycle shift.
+- `make saturated-zs` runs random pairs that saturate `zs` at both ends under random limits, in a
+  bench file of its own; `make saturated-zs-case` must see it fail on a wrong magnitude of -32768.
+- `make reset-x` runs the four-state reset simulation of both levels on RTL and on the
+  synthesized netlists, and `make reset-x-cases` must see each bad case fail.
+- `make layout-cells LEVEL=... [LAYOUT_CELLS_STAGE=3_place]` accounts for the cells that layout
+  added to the synthesized netlist, by cause and by the driver of each buffer tree.
 - `make window-mutants` applies each mutant of the pair z window (`tests/cases/window_mutant_*.patch`)
   to a copy of the RTL and runs the top bench on it; every mutant must fail a run and the copy
   without one must pass.
