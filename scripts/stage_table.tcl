@@ -1,8 +1,8 @@
 # STAGE MAP
 # Each register of the tile belongs to one pipeline stage, found from its
 # name. The rules are tried in order and the first that matches gives the
-# stage. A multiplier's partial products belong to the stage that its inputs
-# feed, and its product to the next one. The reciprocal counts its own stages
+# stage. A multiplier's partial products, in either of its forms, belong to
+# the stage that its inputs feed, and its product to the next one. The reciprocal counts its own stages
 # R1 to R6 from its input, which is the stage-6 variance. The next-track
 # register is loaded from the port ahead of stage 0 and has a row of its own.
 # A register copy for fanout stands in its original's stage.
@@ -13,12 +13,12 @@ set stage_rules {
   {^(valid|first|last|loaded)_stage\[(\d+)\]}           {index 2}
   {^(seen|min_chi2|min_update|min_done)(\[|\$|$)}       {16}
   {^u_chi2\.chi2(\[|\$|$)}                              {15}
-  {^u_chi2\.u_(ex|ey|cx|cy|square_z)\.(\w+)}            {multiplier 1}
-  {^u_chi2\.u_(tzx|tzy)\.(\w+)}                         {multiplier 4}
-  {^u_chi2\.u_recip_[xy]\.u_estimate\.(\w+)}            {multiplier 8}
-  {^u_chi2\.u_recip_[xy]\.u_correction\.(\w+)}          {multiplier 11}
-  {^u_chi2\.u_(square_x|square_y)\.(\w+)}               {multiplier 11}
-  {^u_chi2\.u_(weighted_x|weighted_y)\.(\w+)}           {multiplier 13}
+  {^u_chi2\.u_(ex|ey|cx|cy|square_z)\.(?:g_\w+\.)?(\w+)}            {multiplier 1}
+  {^u_chi2\.u_(tzx|tzy)\.(?:g_\w+\.)?(\w+)}                         {multiplier 4}
+  {^u_chi2\.u_recip_[xy]\.u_estimate\.(?:g_\w+\.)?(\w+)}            {multiplier 8}
+  {^u_chi2\.u_recip_[xy]\.u_correction\.(?:g_\w+\.)?(\w+)}          {multiplier 11}
+  {^u_chi2\.u_(square_x|square_y)\.(?:g_\w+\.)?(\w+)}               {multiplier 11}
+  {^u_chi2\.u_(weighted_x|weighted_y)\.(?:g_\w+\.)?(\w+)}           {multiplier 13}
   {^u_chi2\.u_recip_[xy]\.[a-z]+_r(\d+)(\[|\$|$)}       {recip 1}
   {^(u_chi2\.)?[a-z_]+_s(\d+)(\[|\$|$)}                 {index 2}
 }
@@ -37,7 +37,7 @@ proc register_stage {name rules} {
       multiplier {
         set stage [lindex $action 1]
         switch [lindex $groups end] {
-          low_partial - high_partial { return $stage }
+          low_partial - high_partial - cross_partial { return $stage }
           product { return [expr {$stage + 1}] }
         }
         return ""
