@@ -605,31 +605,33 @@ Latency
 The tile bench's ``+test=latency`` confirms L = 16 cycle-exact against the model, in CI and in
 the sign-off's bench check. The stages keep their margins on the routed tile. ``make stage-table``
 gives the worst register-to-register path into each stage at the slow corner in func mode, with
-the final tile's extraction. The table below is its output for the final tile of run record
-``signoff_03_clean_checkout`` (2,305 registers). Load is the next-track register and its gate.
+the final tile's extraction. The table below is its output for release 2.0's first routed tile
+(record ``top_22_area_changes``, 2,304 registers), whose squares are built from half squares;
+release 1.0's, in run record ``signoff_03_clean_checkout``, had its worst stage at 13 too, at
++0.767 ns. Load is the next-track register and its gate.
 
-=====  =========  ==========  ==========  =======================================================  ========================================================
-stage  registers  slack (ns)  delay (ns)  start register                                           end register
-=====  =========  ==========  ==========  =======================================================  ========================================================
-load   133        6.762       0.981       ``next_loaded$_DFFE_PN0P_``                              ``next_loaded$_DFFE_PN0P_``
-0      219        6.670       1.030       ``position_s0[0]$_DFF_PN0_``                             ``position_s0[3]$_DFF_PN0_``
-1      291        0.880       6.782       ``vertex_s0[36]$_DFF_P_``                                ``u_chi2.u_square_z.high_partial[22]$_DFF_P_``
-2      213        2.140       5.502       ``u_chi2.u_ey.high_partial[1]$_DFF_P_``                  ``u_chi2.u_ey.product[19]$_DFF_P_``
-3      108        1.167       6.448       ``u_chi2.y_s2[2]$_DFF_P_``                               ``u_chi2.dy_s3[11]$_DFF_P_``
-4      144        0.948       6.726       ``u_chi2.square_z_s3[1]$_DFF_P_``                        ``u_chi2.u_tzx.high_partial[21]$_DFF_P_``
-5      100        3.293       4.366       ``u_chi2.u_tzy.low_partial[1]$_DFF_P_``                  ``u_chi2.u_tzy.product[15]$_DFF_P_``
-6      68         2.573       5.076       ``u_chi2.ax_s5[0]$_DFF_P_``                              ``u_chi2.variance_x_s6[0]$_DFF_P_``
-7      102        2.400       5.255       ``u_chi2.variance_x_s6[9]$_DFF_P_``                      ``u_chi2.u_recip_x.seed_r1[11]$_DFF_P_``
-8      152        0.888       6.791       ``u_chi2.u_recip_y.seed_r1[9]$_DFF_P_``                  ``u_chi2.u_recip_y.u_estimate.high_partial[23]$_DFF_P_``
-9      104        3.094       4.598       ``u_chi2.u_recip_x.u_estimate.high_partial[1]$_DFF_P_``  ``u_chi2.u_recip_x.u_estimate.product[15]$_DFF_P_``
-10     104        3.242       4.415       ``u_chi2.u_recip_y.u_estimate.product[0]$_DFF_P_``       ``u_chi2.u_recip_y.error_r4[3]$_DFF_P_``
-11     184        0.877       6.768       ``u_chi2.dx_s10[1]$_DFF_P_``                             ``u_chi2.u_square_x.high_partial[22]$_DFF_P_``
-12     104        2.177       5.509       ``u_chi2.u_square_y.low_partial[7]$_DFF_P_``             ``u_chi2.u_square_y.product[28]$_DFF_P_``
-13     152        0.767       6.908       ``u_chi2.u_square_y.product[0]$_DFF_P_``                 ``u_chi2.u_weighted_y.high_partial[38]$_DFF_P_``
-14     88         0.816       6.847       ``u_chi2.u_weighted_y.low_partial[2]$_DFF_P_``           ``u_chi2.u_weighted_y.product[34]$_DFF_P_``
-15     20         1.325       6.363       ``u_chi2.shift_x_s14[0]$_DFF_P_``                        ``u_chi2.chi2[1]$_DFF_P_``
-16     19         3.619       4.062       ``first_stage[15]$_DFF_PN0_``                            ``min_chi2[2]$_DFFE_PN1P_``
-=====  =========  ==========  ==========  =======================================================  ========================================================
+=====  =========  ==========  ==========  ================================================================  ====================================================================
+stage  registers  slack (ns)  delay (ns)  start register                                                    end register
+=====  =========  ==========  ==========  ================================================================  ====================================================================
+load   133        6.877       0.865       ``next_loaded$_DFFE_PN0P_``                                       ``next_loaded$_DFFE_PN0P_``
+0      219        6.605       1.056       ``position_s0[0]$_DFF_PN0_``                                      ``position_s0[3]$_DFF_PN0_``
+1      290        1.355       6.322       ``vertex_s0_copy_x[33]$_DFF_P_``                                  ``u_chi2.u_ex.g_general.low_partial[13]$_DFF_P_``
+2      213        2.025       5.657       ``u_chi2.u_ey.g_general.high_partial[1]$_DFF_P_``                 ``u_chi2.u_ey.product[19]$_DFF_P_``
+3      108        1.221       6.298       ``u_chi2.y_s2[1]$_DFF_P_``                                        ``u_chi2.dy_s3[7]$_DFF_P_``
+4      144        1.251       6.419       ``u_chi2.square_z_s3[0]$_DFF_P_``                                 ``u_chi2.u_tzx.g_general.high_partial[21]$_DFF_P_``
+5      100        3.354       4.288       ``u_chi2.u_tzy.g_general.low_partial[1]$_DFF_P_``                 ``u_chi2.u_tzy.product[15]$_DFF_P_``
+6      68         2.571       5.052       ``u_chi2.ax_s5[0]$_DFF_P_``                                       ``u_chi2.variance_x_s6[0]$_DFF_P_``
+7      102        2.117       5.537       ``u_chi2.variance_x_s6[2]$_DFF_P_``                               ``u_chi2.u_recip_x.seed_r1[11]$_DFF_P_``
+8      152        1.164       6.482       ``u_chi2.u_recip_y.seed_r1[11]$_DFF_P_``                          ``u_chi2.u_recip_y.u_estimate.g_general.high_partial[23]$_DFF_P_``
+9      104        3.192       4.485       ``u_chi2.u_recip_y.u_estimate.g_general.low_partial[1]$_DFF_P_``  ``u_chi2.u_recip_y.u_estimate.product[15]$_DFF_P_``
+10     104        3.034       4.616       ``u_chi2.u_recip_x.u_estimate.product[0]$_DFF_P_``                ``u_chi2.u_recip_x.error_r4[4]$_DFF_P_``
+11     184        0.936       6.768       ``u_chi2.u_recip_y.seed_r4[9]$_DFF_P_``                           ``u_chi2.u_recip_y.u_correction.g_general.high_partial[23]$_DFF_P_``
+12     104        2.311       5.328       ``u_chi2.u_square_y.g_square.low_partial[8]$_DFF_P_``             ``u_chi2.u_square_y.product[28]$_DFF_P_``
+13     152        0.793       6.894       ``u_chi2.u_recip_x.u_correction.product[1]$_DFF_P_``              ``u_chi2.u_weighted_x.g_general.low_partial[30]$_DFF_P_``
+14     88         1.192       6.491       ``u_chi2.u_weighted_x.g_general.low_partial[0]$_DFF_P_``          ``u_chi2.u_weighted_x.product[35]$_DFF_P_``
+15     20         1.376       6.277       ``u_chi2.shift_x_s14[0]$_DFF_P_``                                 ``u_chi2.chi2[4]$_DFF_P_``
+16     19         3.107       4.582       ``first_stage[15]$_DFF_PN0_``                                     ``min_chi2[4]$_DFFE_PN1P_``
+=====  =========  ==========  ==========  ================================================================  ====================================================================
 
 Pipeline enable and tagging
 ===========================

@@ -10,9 +10,8 @@ registers and seven SRAMs.
 
 ![Finished top: track SRAMs along the north edge, the tile column, the vertex and 512x16 SRAMs in the south-west, the cut SRAMs in the east](doc/images/puffin_dts.png)
 
-The picture is the finished top of release 1.1, drawn by `make readme-image LEVEL=puffin_dts
-README_IMAGE_DEF=<the ECO'd top's final DEF>` from the work tree's layout, whose DEF is the release
-run's byte for byte. The ECO's 499 cells are too few to show at this scale.
+The picture is release 2.0's first routed top (record `top_22_area_changes`, commit `c410a11`),
+drawn by `make readme-image LEVEL=puffin_dts` from its final DEF: 2,415.28 x 2,018.42 um.
 
 ## Status
 
