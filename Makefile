@@ -482,3 +482,4 @@ window-mutants:
 include scripts/layout_cells.mk
 include scripts/compare.mk
 include scripts/saturated_zs.mk
+include scripts/units.mk

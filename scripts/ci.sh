@@ -117,6 +117,11 @@ main_lane() {
   step saturated_zs make saturated-zs
   step saturated_zs_case make saturated-zs-case
 
+  # UNITS AGAINST RELEASE 1.1
+  step unit_proofs make unit-proofs
+  step unit_proofs_case make unit-proofs-case
+  step unit_pair_math_case make unit-pair-math-case
+
   step six_tiles make six-tiles
   step six_tiles_mutant make six-tiles-mutant
 
@@ -154,7 +159,7 @@ cat "$OUT/lane_main.txt" "$OUT/lane_function.txt"
 # SUMMARY
 # Every step writes its status, so a step that never ran counts as failed.
 expected="tile_function size_table_bad_case pin_table_bad_case clone_table_bad_case top_function tile_place tile_floorplan_targets tile_equivalence reset_x reset_x_cases tile_early
-  compare_1_1 compare_1_1_case saturated_zs saturated_zs_case six_tiles six_tiles_mutant tile_views top_synth top_early top_place top_floorplan_targets floorplan_bad_case clock_report_bad_case"
+  compare_1_1 compare_1_1_case saturated_zs saturated_zs_case unit_proofs unit_proofs_case unit_pair_math_case six_tiles six_tiles_mutant tile_views top_synth top_early top_place top_floorplan_targets floorplan_bad_case clock_report_bad_case"
 passed=0
 failed=0
 failures=""

@@ -77,6 +77,9 @@ run compare_1_1 make compare-1-1 NUM_CORES=3
 run compare_1_1_case make compare-1-1-case NUM_CORES=3
 run saturated_zs make saturated-zs
 run saturated_zs_case make saturated-zs-case
+run unit_proofs make unit-proofs
+run unit_runs make unit-runs
+run unit_pair_math make unit-pair-math
 run top_floorplan_targets make check-floorplan LEVEL=puffin_dts
 run top_scan_shift make scan-shift LEVEL=puffin_dts
 run top_flat_timing make flat-timing LEVEL=puffin_dts
