@@ -39,9 +39,9 @@ sign-off's slack and electrical checks run alone), the 1.1 column from 1.1's rel
 
 | target | specification | release 2.0, main | release 1.1 |
 |---|---|---|---|
-| setup slack, func, slow corner | >= 0 | tile +0.697 ns, top +0.576 ns | tile +0.587 ns, ECO'd top +0.398 ns, flat +0.397 ns |
-| hold slack, func, fast corner | >= 0 | tile +0.053 ns, top +0.088 ns | tile +0.056 ns, ECO'd top +0.087 ns, flat +0.090 ns |
-| scan shift, 40 ns | >= 0 | not run | tile +10.173 / +0.056 ns, top +20.543 / +0.087 ns; 13 chains shift their full length |
+| setup slack, func, slow corner | >= 0 | tile +0.697 ns, top +0.576 ns, flat +0.599 ns (flow's extraction) | tile +0.587 ns, ECO'd top +0.398 ns, flat +0.397 ns |
+| hold slack, func, fast corner | >= 0 | tile +0.053 ns, top +0.088 ns, flat +0.069 ns (flow's extraction) | tile +0.056 ns, ECO'd top +0.087 ns, flat +0.090 ns |
+| scan shift, 40 ns | >= 0 | 13 chains shift their full length (`make scan-shift`); shift-mode slack not run | tile +10.173 / +0.056 ns, top +20.543 / +0.087 ns; 13 chains shift their full length |
 | die | at most 4.88 mm2 (release 2.0), near 1.2:1 | 2,415.28 x 2,018.42 um, 4.875 mm2, 1.197:1 | 2,470 x 2,060 um, 5.088 mm2, 1.199:1 |
 | tile utilization | 62% placed, before the tree | 61.92% (1,598.88 x 332.64 um) | 62.13% (1,653.6 x 332.64 um) |
 | cell area, synthesized | | tile 279,334 um2, top's own 879,826 um2 | tile 291,447 um2, top's own 901,186 um2 (record `top_21`) |
@@ -50,10 +50,10 @@ sign-off's slack and electrical checks run alone), the 1.1 column from 1.1's rel
 | power, typical corner, sign-off | at most 168.8 mW (release 2.0) | not run | 168.8 mW |
 | global-route overflow at the top | none | 19 tracks on 19 edges (open) | 4 tracks on 4 edges (1.0's route; open) |
 | channels between tiles | at most 40 um | 22.68 um | 22.68 um |
-| static IR drop | 1% in the tile, 2% in the top | not run | tile 0.08%; top 0.18%, 1.38% at the chip grid's feed points |
+| static IR drop | 1% in the tile, 2% in the top | top 0.76% VDD, 0.83% VSS at the chip grid's feed points (`make feed-points`); sign-off's not run | tile 0.08%; top 0.18%, 1.38% at the chip grid's feed points |
 | throughput | at most 1,442 cycles an event | 1,020 cycles an event (top bench `+test=workload`) | 1,020 |
 | tile latency | fixed, at most 18 cycles | 16, cycle-exact against the model (tile bench) | 16 |
-| ports against release 1.1 | every port in every cycle, every locked run | equal in all 19 runs (`make compare-1-1`) | |
+| ports against release 1.1 | every port in every cycle, every locked run | equal in all 19 runs (`make compare-1-1`); nine changed units proved equal to 1.1's (`make unit-proofs`), the pair arithmetic equal beside 1.1's in 132,771 cycles (`make unit-pair-math`) | |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | not run on 2.0's RTL outside CI | tile 100%, 100%, 29 of 30, 20 of 20; top 100%, 100%, 29 of 30, 17 of 20 |
 | CI | about 20 minutes | see below | 13.2 minutes (790 s) |
 
