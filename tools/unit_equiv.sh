@@ -9,7 +9,7 @@ LIBRARY=$KIT_DIR/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 DONT_USE=${SYNTH_DONT_USE:-"sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*"}
 
 usage() {
-  echo "usage: tools/unit_equiv.sh --name NAME --top MODULE --release-rtl DIR --rtl DIR --out DIR --settle TICKS" >&2
+  echo "usage: tools/unit_equiv.sh --name NAME --top MODULE --release-rtl DIR --rtl DIR --out DIR --settle TICKS|--reset PIN" >&2
   echo "         [--parameter NAME=VALUE].. [--tie PIN=PIN] [--proved MODULE].. [--threads N] [--wall SECONDS]" >&2
   exit 3
 }
@@ -20,6 +20,7 @@ RELEASE_RTL=
 RTL=
 OUT=
 SETTLE=
+RESET=
 TIE=
 PARAMETERS=()
 PROVED=()
@@ -33,6 +34,7 @@ while [ $# -gt 0 ]; do
     --rtl) RTL=$(realpath "$2"); shift 2 ;;
     --out) OUT=$2; shift 2 ;;
     --settle) SETTLE=$2; shift 2 ;;
+    --reset) RESET=$2; shift 2 ;;
     --parameter) PARAMETERS+=("$2"); shift 2 ;;
     --tie) TIE=$2; shift 2 ;;
     --proved) PROVED+=("$2"); shift 2 ;;
@@ -41,7 +43,7 @@ while [ $# -gt 0 ]; do
     *) usage ;;
   esac
 done
-[ -n "$NAME" ] && [ -n "$TOP" ] && [ -n "$RELEASE_RTL" ] && [ -n "$RTL" ] && [ -n "$OUT" ] && [ -n "$SETTLE" ] || usage
+[ -n "$NAME" ] && [ -n "$TOP" ] && [ -n "$RELEASE_RTL" ] && [ -n "$RTL" ] && [ -n "$OUT" ] && [ -n "$SETTLE$RESET" ] || usage
 
 # Exit 0 proved, 1 not equal, 2 no answer, 3 could not run.
 fail() {
@@ -213,7 +215,8 @@ grep -m1 -o '[0-9]* cells, [0-9]* of them registers' synth.log | sed "s/^/unit-e
 # agree once SETTLE ticks have flushed them, as earlier outputs come from
 # power-up values in either version. Mode replace would ask each power-up
 # state of the netlist to act as one of the golden, which reworked partial
-# products need not offer.
+# products need not offer. A unit with a reset is compared after the reset
+# in both versions, mode reset.
 job() {
   local label=$1
   {
@@ -224,8 +227,14 @@ job() {
     echo "verilog_design2_top: '$UNIT'"
     echo "liberty_files: ['$LIBRARY']"
     echo "registers: free"
-    echo "mode: settled"
-    echo "settle_ticks: $SETTLE"
+    if [ -n "$RESET" ]; then
+      echo "mode: reset"
+      echo "reset: {$RESET: 0}"
+      echo "reset_cycles: 2"
+    else
+      echo "mode: settled"
+      echo "settle_ticks: $SETTLE"
+    fi
     echo "golden_x: free"
     echo "coarse_cells: true"
     echo "no_guess: true"
