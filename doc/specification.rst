@@ -2057,43 +2057,40 @@ and ``top_13_register_clones``), so it stays off.
    * - tile
      - dz, ``vertex_s0[47:32]``; copies ``vertex_s0_copy_x`` for the x products and
        ``vertex_s0_copy_y`` for the y products, the original for the square
-     - 123
-     - 18, 54, 56
-     - +0.779, +0.880
+     - 125
+     - 28, 55, 55
+     - +1.046, +1.355
    * - tile
      - y shift-back amount ``u_chi2.shift_y_s14``; the copy shifts the low 16 bits, the original
        the saturation bits
      - 72
-     - 5, 33
-     - +0.770, +1.389
-   * - top
-     - loop phase ``u_loop_control.phase``; the copy ``phase_copy_broadcast`` gives the broadcast
-       select and the tag, the original serves the slot engine and the pipeline enable
-     - 14
-     - 7 to 10 each
-     - +2.164, +2.013
+     - 4, 33
+     - +1.244, +1.868
    * - top
      - pair unit ``zs_pipe[12]``, split by axis as dz in the tile
-     - 124
-     - 18, 57, 57
-     - +1.226, +1.308
+     - 125
+     - 28, 57, 57
+     - +0.995, +1.169
 
-The figures are those of the final layouts of run record ``signoff_03_clean_checkout`` against
-the same commit routed with the copies taken out of the RTL, each level by the same flow and
-thread count, at the slow corner with the flow's extraction (``make clone-table``). Each slack is
-the worst bit's. The record gives every bit. The routed worst slack went from +0.574 to +0.684 ns
-in the tile and from +0.803 to +0.397 ns in the top. Neither of the top's worst paths passes a
-copy: without the copies it lies inside the multiplier of ``u_weighted_y``, with them it runs from
-the y reciprocal's correction product into it. The top's change is the spread between builds that
-run record ``top_15_rtl_register_copies`` also saw.
+The copies were chosen again for release 2.0. The figures are those of release 2.0's first
+routed layouts (commit ``5b13782``) against the same commit routed with the copies taken out of
+the RTL, each level by the same flow and thread count, at the slow corner with the flow's
+extraction (``make clone-table``, run record ``top_24_register_copies``, which gives every bit).
+Each slack is the worst bit's. The routed worst slack went from +0.781 to +0.748 ns in the tile,
+from ``pipe_en`` into the pipeline clock gate both times, and from +0.729 to +0.599 ns in the
+top, from a reciprocal's correction product into a weighted square. No worst path passes a copy.
 
-On these layouts the loop phase's copy did not gain: its worst bit lost 0.15 ns, with more than
-2 ns to spare either way, where the builds of ``top_15_rtl_register_copies`` had shown a gain of
-0.27 ns. A copy that does not gain is left out, but this one stays in release 1.0, since taking it out
-changes the RTL, and this is listed as open in the release notes. The reciprocals' correction
-products, whose loads are bits of a multiplier operand and could be split only by splitting the
-array, the slot flag (11 loads, 2.3 ns to spare) and a copy of the pair unit's shift-back amount,
-which lost slack on its worst bit, were studied and left alone.
+Without copies, dz, the y shift-back amount and ``zs_pipe[12]`` lie 0.27 to 0.46 ns above their
+level's worst slack, with 72 to 125 loads on their busiest bit, and each gained on its worst bit.
+The loop phase lies 1.2 ns above the top's worst with 14 loads, and its copy
+(``phase_copy_broadcast``, which gave the broadcast select and the tag) lost 0.47 to 0.83 ns on
+every bit, as it lost 0.15 ns on release 1.0's layouts. Release 2.0 therefore takes it out:
+``bc_tag`` is ``phase`` again. The reciprocals' correction products, whose loads are bits of a
+multiplier operand and could be split only by splitting the array, were left alone, as were the
+pair unit's shift-back amounts (53 to 73 loads, 0.27 ns or more above the top's worst). The
+tile's x shift-back amount (73 loads, 0.10 ns above the tile's worst without copies) gained
+0.57 ns with a copy split like y's in a trial build, but the proof of the tile's chi-square
+against release 1.1 was left undecided with it, so it is not copied.
 
 Verification and sign-off
 =========================
@@ -2572,9 +2569,11 @@ The first global route of this floorplan ends with overflow in the north channel
 RTL freeze of release 2.0
 -------------------------
 
-The RTL of release 2.0 is frozen at commit ``fb75b21``, where both levels route with setup and
+The RTL of release 2.0 was frozen at commit ``fb75b21``, where both levels route with setup and
 hold met: the tile at +0.697 and +0.053 ns, the top at +0.576 and +0.088 ns in the sign-off's
-slack check at the slow and fast corners (record ``top_22_area_changes``).
+slack check at the slow and fast corners (record ``top_22_area_changes``). The register copies,
+chosen again on those layouts, then took the loop phase's copy out (section `Register copies`_,
+record ``top_24_register_copies``), which moves the freeze to that commit.
 
 Checks of release 2.0
 ---------------------

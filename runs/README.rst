@@ -384,3 +384,13 @@ corner (hold), in func mode unless the row says otherwise.
      - tile 0; top 19 tracks on 19 edges (north channel, under a supply strap)
      - 0 router violations at both levels
      - tile 332,124, top 1,158,906 (own cells, routed)
+   * - ``top_24_register_copies``
+     - tile, top release 2.0
+     - register copies chosen again: with and without copies routed at both levels, a trial with
+       the x shift copy; the loop phase's copy taken out, top routed again
+     - tile +0.748, top +0.762 (sign-off, phase copy out)
+     - 0
+     - top +0.090 (sign-off)
+     - top 19 (with the phase copy), 3 (no copies), 5 (trial), 7 (phase copy out)
+     - 0 router violations
+     - top 1,098,688 placed (own cells, phase copy out)

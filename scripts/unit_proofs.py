@@ -30,6 +30,7 @@ class Unit:
     module: str
     multiplier: bool
     ticks: int
+    reset: str
     tie: str
     proved_modules: list
     parameters: dict
@@ -51,8 +52,15 @@ def read_list(path):
         if len(words) < 6:
             raise UnitError(f"{path}:{number}: too few fields")
         name, module, multiplier, ticks, tie, proved = words[:6]
-        if multiplier not in ("yes", "no") or not ticks.isdigit() or int(ticks) < 1:
-            raise UnitError(f"{path}:{number}: the multiplier field is yes or no, and ticks a number from 1")
+        reset = ""
+        if ticks.startswith("reset="):
+            reset = ticks[len("reset="):]
+            ticks = "0"
+            if not re.fullmatch(r"\w+", reset):
+                raise UnitError(f"{path}:{number}: the reset is reset=PIN")
+        if multiplier not in ("yes", "no") or not ticks.isdigit() or (int(ticks) < 1 and not reset):
+            raise UnitError(f"{path}:{number}: the multiplier field is yes or no, and ticks a number from 1 "
+                            f"or reset=PIN")
         if tie != "-" and not re.fullmatch(r"\w+=\w+", tie):
             raise UnitError(f"{path}:{number}: the tie is PIN=PIN or -")
         parameters = {}
@@ -63,7 +71,7 @@ def read_list(path):
             parameters[match.group(1)] = int(match.group(2))
         if any(unit.name == name for unit in units):
             raise UnitError(f"{path}:{number}: the name {name} is taken")
-        units.append(Unit(name, module, multiplier == "yes", int(ticks), "" if tie == "-" else tie,
+        units.append(Unit(name, module, multiplier == "yes", int(ticks), reset, "" if tie == "-" else tie,
                           [] if proved == "-" else proved.split(","), parameters))
     if not units:
         raise UnitError(f"{path} lists no unit")
@@ -120,8 +128,11 @@ def log_tail(text, count=6):
 
 
 def prove(unit, arguments, release_rtl, rtl, out):
+    # A unit with a reset is compared after it, the others once their
+    # pipelines have flushed.
+    flush = ["--reset", unit.reset] if unit.reset else ["--settle", str(unit.ticks)]
     command = [arguments.equiv_cmd, "--name", unit.name, "--top", unit.module, "--release-rtl", str(release_rtl),
-               "--rtl", str(rtl), "--out", str(out / unit.name), "--settle", str(unit.ticks),
+               "--rtl", str(rtl), "--out", str(out / unit.name), *flush,
                "--threads", str(arguments.threads), "--wall", str(arguments.wall)] + parameter_options(unit)
     if unit.tie:
         command += ["--tie", unit.tie]
