@@ -2573,7 +2573,7 @@ The RTL of release 2.0 was frozen at commit ``fb75b21``, where both levels route
 hold met: the tile at +0.697 and +0.053 ns, the top at +0.576 and +0.088 ns in the sign-off's
 slack check at the slow and fast corners (record ``top_22_area_changes``). The register copies,
 chosen again on those layouts, then took the loop phase's copy out (section `Register copies`_,
-record ``top_24_register_copies``), which moves the freeze to that commit.
+record ``top_24_register_copies``), which moves the freeze to commit ``068c683``.
 
 Checks of release 2.0
 ---------------------

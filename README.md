@@ -20,10 +20,10 @@ signed off yet.** Release 1.1's RTL, bench and model patches are part of `rtl/`,
 `model/` (record `top_20_release_2_fold`), and the ECO stage has left the sources. The squares of
 both chi-square datapaths and of the pair arithmetic are now built from half squares, and the
 flow gives `scan_en` the whole core period (record `top_22_area_changes`). The RTL is frozen
-again at `fb75b21`. The first 2.0 floorplan, commit `c410a11`, puts the die at 4.875 mm2 against
+again at `068c683`, where the register copies were chosen again (record `top_24_register_copies`). The first 2.0 floorplan, commit `c410a11`, puts the die at 4.875 mm2 against
 the goal of at most 4.88 mm2 (1.0's and 1.1's is 5.088 mm2), and both levels route with setup and
-hold met; the top's global route still ends with overflow in the north channel, the open item in
-`signoff/pending`. The release's own run (`make signoff` from a clean checkout) has not been made
+hold met; the top's global route still ends with overflow (7 tracks on 7 edges at `068c683`), the
+open item in `signoff/pending`. The release's own run (`make signoff` from a clean checkout) has not been made
 (specification, section Release 2.0).
 
 **Release 1.1 is commit `d515000` (tag `v1.1`)**, signed off at `puffin_tile` and
@@ -39,8 +39,8 @@ sign-off's slack and electrical checks run alone), the 1.1 column from 1.1's rel
 
 | target | specification | release 2.0, main | release 1.1 |
 |---|---|---|---|
-| setup slack, func, slow corner | >= 0 | tile +0.697 ns, top +0.576 ns, flat +0.599 ns (flow's extraction) | tile +0.587 ns, ECO'd top +0.398 ns, flat +0.397 ns |
-| hold slack, func, fast corner | >= 0 | tile +0.053 ns, top +0.088 ns, flat +0.069 ns (flow's extraction) | tile +0.056 ns, ECO'd top +0.087 ns, flat +0.090 ns |
+| setup slack, func, slow corner | >= 0 | tile +0.697 ns, top +0.762 ns (`top_24`), flat +0.599 ns (first top, flow's extraction) | tile +0.587 ns, ECO'd top +0.398 ns, flat +0.397 ns |
+| hold slack, func, fast corner | >= 0 | tile +0.053 ns, top +0.090 ns (`top_24`), flat +0.069 ns (first top, flow's extraction) | tile +0.056 ns, ECO'd top +0.087 ns, flat +0.090 ns |
 | scan shift, 40 ns | >= 0 | 13 chains shift their full length (`make scan-shift`); shift-mode slack not run | tile +10.173 / +0.056 ns, top +20.543 / +0.087 ns; 13 chains shift their full length |
 | die | at most 4.88 mm2 (release 2.0), near 1.2:1 | 2,415.28 x 2,018.42 um, 4.875 mm2, 1.197:1 | 2,470 x 2,060 um, 5.088 mm2, 1.199:1 |
 | tile utilization | 62% placed, before the tree | 61.92% (1,598.88 x 332.64 um) | 62.13% (1,653.6 x 332.64 um) |
@@ -48,7 +48,7 @@ sign-off's slack and electrical checks run alone), the 1.1 column from 1.1's rel
 | cell area, routed, without fill | | tile 332,124 um2, top's own 1,158,906 um2 | tile 345,266 um2, ECO'd top's own 1,186,452 um2 |
 | flops | | tile 2,304, top's own 11,370 | tile 2,305, top's own 11,375 |
 | power, typical corner, sign-off | at most 168.8 mW (release 2.0) | not run | 168.8 mW |
-| global-route overflow at the top | none | 19 tracks on 19 edges (open) | 4 tracks on 4 edges (1.0's route; open) |
+| global-route overflow at the top | none | 7 tracks on 7 edges at `068c683` (`top_24`), 19 on 19 on the first top (open) | 4 tracks on 4 edges (1.0's route; open) |
 | channels between tiles | at most 40 um | 22.68 um | 22.68 um |
 | static IR drop | 1% in the tile, 2% in the top | top 0.76% VDD, 0.83% VSS at the chip grid's feed points (`make feed-points`); sign-off's not run | tile 0.08%; top 0.18%, 1.38% at the chip grid's feed points |
 | throughput | at most 1,442 cycles an event | 1,020 cycles an event (top bench `+test=workload`) | 1,020 |
@@ -93,8 +93,8 @@ Open:
 - Release 2.0's own `make signoff` from a clean checkout, and with it the scan shift, flat timing,
   IR drop, power against the goal of 168.8 mW, coverage and mutants on the release layouts,
   the hand-off views and the release notes 2.0.
-- The register copies are not yet derived again from 2.0's placed timing; the copies of 1.0 stand
-  (specification, section Register copies).
+- The tile's x shift-back amount would gain 0.57 ns from a copy, but the proof of the tile's
+  chi-square against 1.1 stays undecided with it, so it has none (record `top_24_register_copies`).
 - The size against the first estimate of about 88,000: the corrected plan stands.
 - Three of the top's control mutants survive in the sign-off's draw (`stall_room`,
   `current_copy_open` and `stage_b_valid` in the cut's room check). Record
