@@ -92,7 +92,9 @@ Open:
   4 after four attempts. This is the row in `signoff/pending`.
 - Release 2.0's own `make signoff` from a clean checkout, and with it the scan shift, flat timing,
   IR drop, power against the goal of 168.8 mW, coverage and mutants on the release layouts,
-  the hand-off views and the release notes 2.0.
+  `runs/signoff.csv` recorded again, the hand-off views, the integration notes' pin, supply and
+  feed-point figures for the new die (they still describe release 1.1's), and the release notes
+  2.0.
 - The tile's x shift-back amount would gain 0.57 ns from a copy, but the proof of the tile's
   chi-square against 1.1 stays undecided with it, so it has none (record `top_24_register_copies`).
 - The size against the first estimate of about 88,000: the corrected plan stands.
