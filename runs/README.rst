@@ -381,7 +381,7 @@ corner (hold), in func mode unless the row says otherwise.
      - tile +0.697, top +0.576
      - 0
      - tile +0.053, top +0.088
-     - tile 0; top 19 tracks on 19 edges (north channel, under a supply strap)
+     - tile 0; top final 27 tracks on 26 edges (19 on 19 after the first routes, north channel, under a supply strap)
      - 0 router violations at both levels
      - tile 332,124, top 1,158,906 (own cells, routed)
    * - ``top_24_register_copies``
@@ -391,6 +391,27 @@ corner (hold), in func mode unless the row says otherwise.
      - tile +0.748, top +0.762 (sign-off, phase copy out)
      - 0
      - top +0.090 (sign-off)
-     - top 19 (with the phase copy), 3 (no copies), 5 (trial), 7 (phase copy out)
+     - top after the first routes: 19 (with the phase copy), 3 (no copies), 5 (trial), 7 (phase copy out); final 14 on 13 edges (phase copy out)
      - 0 router violations
      - top 1,098,688 placed (own cells, phase copy out)
+   * - ``top_23_route_overflow_4``
+     - top release 2.0
+     - fifth attempt at zero overflow: rail stacks ending on Metal4 in the channels, channel
+       blockages across the copy regions, a region for the pair chi-square's y branch (run
+       ``K3``); not landed
+     - flow +0.64 (``K3``), +0.67 on ``068c683``
+     - 0
+     - flow +0.31 (``K3``)
+     - ``K3`` final 1 on 1 edge (fb75b21), 12 on 11 (068c683); five draws 1 to 15
+     - 0 router violations; sign-off electrical fails (322.7 fF against 300 fF)
+     - not read
+   * - ``top_25_signoff_trial``
+     - tile, top release 2.0
+     - whole sign-off runs at ``068c683`` without ``--record``: every check passes but record
+       (and levels); goals met, die 4.875 mm2, power 163.98 mW
+     - tile +0.697, top +0.762
+     - 0
+     - tile +0.053, top +0.090
+     - top 14 on 13 edges (final)
+     - DRC, LVS clean at both levels
+     - tile 332,124, top 1,170,208 (sign-off's cell area)

@@ -118,9 +118,10 @@ and the south channel gives up 11 rows (41.58 um), which brings the die to 2,415
    * - top setup / hold slack, sign-off, func
      - +0.398 / +0.087 ns (the ECO'd top, record ``signoff_04``)
      - +0.576 / +0.088 ns
-   * - top global-route overflow, final (tracks / edges)
-     - 4 / 4 (1.0's release layout)
-     - 19 / 19
+   * - top global-route overflow: first routes, after design repair, after timing repair, final
+       (tracks / edges)
+     - final 4 / 4 (1.0's release layout)
+     - 19 / 19, 28 / 26, 31 / 27, 27 / 26
    * - die
      - 2,470 x 2,060 um, 5.088 mm2
      - 2,415.28 x 2,018.42 um, 4.875 mm2
@@ -131,9 +132,9 @@ passed at both: 42 of 42 and 19 of 19 items in the tile, 45 of 45 and 19 of 19 a
 The global route of the first floorplan
 ---------------------------------------
 
-The top's global route ends 19 tracks over on 19 gcell edges, all horizontal (Metal3 on 15,
-Metal5 on 3, one vertical on Metal2), from 114 on 84 after the first routes and 28 on 26 after
-design repair. Nearly all lie in one column of the north channel, x = 576 to 590 um from the tile
+The top's global route ends 27 tracks over on 26 gcell edges, after 19 on 19 at the end of the
+first routes (all horizontal there but one: Metal3 on 15, Metal5 on 3, Metal2 on 1), 28 on 26
+after design repair and 31 on 27 after timing repair. Those of the first routes nearly all lie in one column of the north channel, x = 576 to 590 um from the tile
 column's top (y = 1,644) to the track SRAMs' halo (y = 1,806), under the TopMetal1 strap at
 x = 586.6 um, whose via stacks take horizontal capacity; the rest are at the copy regions by tile
 3's north-west corner. The nets there are the track SRAMs' read data on its way west to the tile
@@ -142,7 +143,8 @@ chi-square datapath, which the placer has spread into the north channel's west p
 top fills 59.4% of its rows: that part holds 64% of cells at placement, against 57% in the cut and
 pair region. Three ideas were tried at global route and failed:
 
-- ``PLACE_DENSITY`` 0.60 spread the cells further, into the channel too: 26 tracks on 22 edges.
+- ``PLACE_DENSITY`` 0.60 spread the cells further, into the channel too: 26 tracks on 22 edges
+  after the first routes and 35 on 31 at the end.
 - A 45% partial placement blockage over the north channel west of x = 1,600 um pushed cells into
   the west region, where 2,753 nets then had to cross 1,531 tracks and global routing stopped.
 - An inclusive region for the pair unit: the router closes a region to every other cell, and the

@@ -417,7 +417,7 @@ product 13 into ``u_weighted_y``. Neither passes a copy. The flow's finish repor
    * - top: own cell area (um2)
      - 1,141,630
      - 1,158,910
-   * - top: global route overflow (tracks)
+   * - top: global route overflow after the first routes (tracks)
      - 3
      - 19
 
@@ -524,7 +524,7 @@ registers. Against the same builds without copies:
 The tile's worst setup slack came to +0.717 ns, again from ``pipe_en`` into the pipeline clock
 gate, and the top's to +0.915 ns, from the track memory into the feeder's read register. The
 flow reports hold at +0.059 and +0.072 ns, 332,030 um2 of tile cells and 1,157,280 um2 of the
-top's own, and global routing left 5 tracks of overflow at the top. Bits 0 and 1 of the x amount
+top's own, and global routing left 5 tracks of overflow at the top after its first routes. Bits 0 and 1 of the x amount
 gained 1.00 and 0.20 ns. Bits 2 and 3, with 53 and 31 loads before, lost 0.21 and 0.88 ns, bit 3
 to +1.450 ns, and the stage table puts stage 15 there, 0.71 ns above the tile's worst stage (14,
 +0.737 ns).
@@ -581,7 +581,8 @@ With the phase's copy out, the locked top bench passes, ``make compare-1-1`` fin
 equal to release 1.1, and ``make unit-proofs`` proves the loop control equal to its 1.1 version
 after the reset (a case with ``bc_tag = phase + 1`` was found unequal). The top built again from
 it routes with the flow's worst setup slack at +0.78 ns, 59.55% of its rows filled at placement,
-and its global route ends at 7 tracks on 7 edges. The sign-off's slack and electrical checks on
+and its global route ends at 14 tracks on 13 edges (7 on 7 after the first routes, 21 on 19 after
+design repair, 19 on 17 after timing repair). The sign-off's slack and electrical checks on
 it passed (45 of 45 and 19 of 19 items), setup +0.762 ns at the slow corner and hold +0.090 ns at
 the fast one.
 
