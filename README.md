@@ -58,7 +58,7 @@ from 1.1's release run (record `signoff_04_clean_checkout`), unless a cell names
 | tile latency | fixed, at most 18 cycles | 16, cycle-exact against the model (tile bench) | 16 |
 | ports against release 1.1 | every port in every cycle, every locked run | equal in all 19 runs (`make compare-1-1`); nine changed units proved equal to 1.1's (`make unit-proofs`), the pair arithmetic equal beside 1.1's in 132,771 cycles (`make unit-pair-math`) | |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | tile 100%, 100%, 29 of 30, 20 of 20; top 100%, 100%, 28 of 30, 17 of 20 | tile 100%, 100%, 29 of 30, 20 of 20; top 100%, 100%, 29 of 30, 17 of 20 |
-| CI | about 20 minutes | see below | 13.2 minutes (790 s) |
+| CI | about 20 minutes | 13.7 minutes (823 s), 27 steps passed, trial of `bf6a860` from a clean clone with an empty HOME | 13.2 minutes (790 s) |
 
 Closed: the specification, interface and review documents; the reference model; the RTL of both
 levels (frozen at `5fa726d`, with three groups of registers without function removed since and
@@ -127,10 +127,12 @@ simulation and equivalence tools, their versions and the step each runs are list
   planned placed cells and a review of constant, unread and equal registers.
 - `.ci/run` is the test command. It installs what is missing and runs `scripts/ci.sh` in two lanes
   side by side: the top's function checks with coverage and mutants at 8 threads, and at 4 threads
-  the tile's function checks, the tile through placement with its floorplan targets, equivalence
-  and early constraint checks, the four-state reset simulations, the six-tile run and its mutant,
-  the top through placement with its floorplan targets, and bad inputs that must fail (floorplan
-  settings, the size table, the clock report before a tree, the pin table, the clone table).
+  the tile's function checks, the comparison with release 1.1, the saturated `zs` run, the unit
+  proofs and the pair arithmetic beside 1.1, the six-tile run and its mutant, the tile through
+  placement with its floorplan targets, equivalence and early constraint checks, the four-state
+  reset simulations and their cases, the top through placement with its floorplan targets, and
+  bad inputs that must fail (each check's case, floorplan settings, the size table, the clock
+  report before a tree, the pin table, the clone table).
 - `make handoff LEVEL=puffin_dts` collects what chip integration receives in `build/handoff/`, with
   a manifest, once both levels are built with `make finish views`. `make check-views LEVEL=puffin_dts`
   checks the abstract and the timing views against the layout, and `make check-views-cases` runs
