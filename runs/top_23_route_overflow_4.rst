@@ -365,9 +365,9 @@ one pin: ``max_cap21324``, a ``sg13g2_buf_1`` in the north channel at x = 877 um
 x = 2,011 um, across the branch region. The router closes a region to every other cell, repair
 buffers included, so a net that crosses the region gets no buffer inside it. Routing, slack
 (45 of 45 items), grid and antennas passed. LVS passed 14 of its 15 items and could not judge
-the tile inside, since that work tree held no sign-off report of the tile. DRC and the IR drop
-had not ended when this record was written, so the kit's rules on the Metal4 spines are still
-unchecked.
+the tile inside, since that work tree held no sign-off report of the tile. DRC passed (3 of 3 items,
+so the Metal4 spines and the stacks that end on them meet the kit's rules) and so did the static
+IR drop at the sign-off's sources (2 of 2). Only the electrical check stands against the fixes.
 
 ``K3``'s fixes therefore do not land: main keeps the flow of the first 2.0 floorplan, whose
 layout at ``068c683`` passes every sign-off check of its level but the record of figures (which
