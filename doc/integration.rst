@@ -590,7 +590,8 @@ to take effect. With ``test_mode`` = 1 both synchronizers pass the port's reset 
 so that the tester controls every flop's reset directly in shift mode. ``test_mode`` must be 0 in
 functional operation.
 
-Either reset can be applied alone at any time.
+Either reset can be applied alone at any time, provided that a core reset holds ``rst_n`` low for
+at least two ``pclk`` periods (40 ns).
 
 .. list-table::
    :header-rows: 1
@@ -599,9 +600,10 @@ Either reset can be applied alone at any time.
      - while low
      - after release
    * - ``rst_n`` alone
-     - ``trk_ready``, ``vtx_ready``, ``cand_valid``, ``cand_empty`` and ``cand_last`` are 0.
-       Stored events, results and the live counters are lost, and an event being sent stops
-       without ``cand_last``. The APB registers and the counter copies keep their values. After
+     - ``rst_n`` must stay low for at least two ``pclk`` periods (40 ns). ``trk_ready``,
+       ``vtx_ready``, ``cand_valid``, ``cand_empty`` and ``cand_last`` are 0. Stored events,
+       results and the live counters are lost, and an event being sent stops without
+       ``cand_last``. The APB registers and the counter copies keep their values. After
        two or three ``pclk`` edges STATUS bit 0 rises, and accesses to the settings, CONTROL and
        counters end with ``pslverr``
      - The ready outputs rise at the third ``clk`` edge, and the first beat can be taken at the
@@ -746,7 +748,7 @@ The top in all also holds 0.03 to 0.04 mW for the top's wires that the tiles dri
 below 0.1 mW at every corner, so the figures follow the supply and the cells' speed. The current
 is the block's power over the corner's supply.
 
-The workload sends full events back to back, one every 1,020 cycles, where the chip receives one
+The workload sends full events back to back, one every 1,024 cycles, where the chip receives one
 every 1,442 cycles on average (Puffin-DTS specification, section Budgets), so the figures are for
 the busiest case. At the tile inputs the two runs differ: the tile bench's run switches the tile's
 196 data inputs 11.5 times per ns in all, with ``pipe_en`` high 97.5% of the time, where the top's

@@ -259,10 +259,12 @@ Event pairing
 An event starts only when the oldest complete track event and the oldest complete vertex event carry
 the same number. When they differ, the older of the two is dropped and counted as a mismatched
 event, and the next head is compared. Event ``a`` is older than ``b`` when ``(b - a) mod 4096`` lies
-in [1, 2047]. When the two numbers are 2048 apart, the vertex event is dropped. A head that is
-complete waits, without being compared, until the other input has a complete event. Dropped events
-give no output. The outcome depends only on the two sequences of event numbers, not on when the
-events arrive.
+in [1, 2047]. When the two numbers are 2048 apart, the vertex event is dropped. The rule is right
+while the two heads are at most 170 of this chip's events apart, so neither input may lose more than
+170 events in a row. After a longer loss the pairing can drop every later event until a core reset
+with both sources restarted at one event. A head that is complete waits, without being compared,
+until the other input has a complete event. Dropped events give no output. The outcome depends only
+on the two sequences of event numbers, not on when the events arrive.
 
 Example 1: a lost vertex event
    Tracks arrive for events 0, 12, 24 and 36. Vertex event 24 was lost upstream, and vertices
@@ -434,8 +436,8 @@ Stalls
    A running loop holds (``advance`` = 0) in three cases only:
 
    - In phase 15 of a slot that follows a real slot, while the cut still has results of slot
-     ``s - 2`` pending or a read-back in flight. With six tiles a slot whose six results are all
-     displaced costs one such cycle.
+     ``s - 2`` pending or a read-back in flight. With six tiles a slot costs one such cycle when
+     all six results of slot ``s - 2`` are read back behind six hand-outs, and none otherwise.
    - In the first slot of an event, at a phase whose vertex has not yet been copied into the
      broadcast bank.
    - At a slot boundary after a real slot, while the next slot's hand-outs are in flight or, for
@@ -623,10 +625,10 @@ edge counts below hold when the reset input rises clear of the clock edge, and m
 later otherwise.
 
 Core reset alone
-   While ``rst_n`` is low, ``trk_ready``, ``vtx_ready``, ``cand_valid``, ``cand_empty`` and
-   ``cand_last`` are 0. They fall asynchronously when ``rst_n`` falls, and ``cand_data`` and
-   ``cand_event`` keep their values. An event being sent stops without ``cand_last``, and a beat
-   offered at that edge is not taken. All stored events, results and candidates are lost and the
+   ``rst_n`` must stay low for at least two ``pclk`` periods (40 ns). While it is low,
+   ``trk_ready``, ``vtx_ready``, ``cand_valid``, ``cand_empty`` and ``cand_last`` are 0. They fall
+   asynchronously when ``rst_n`` falls, and ``cand_data`` and ``cand_event`` keep their values. An
+   event being sent stops without ``cand_last``, and a beat offered at that edge is not taken. All stored events, results and candidates are lost and the
    live counters are cleared. The APB registers and the counter copies keep their values. On the
    APB, STATUS bit 0 rises two or three ``pclk`` edges after ``rst_n`` falls, and from then on
    accesses to 0x000 to 0x00C and to the counters end with ``pslverr`` as described above. An
@@ -661,8 +663,9 @@ After the APB reset
    for it, and its value follows.
 
 A settings transfer cut by either reset starts again once both sides are out of reset, and a
-settings write that ended without ``pslverr`` is not lost. A snapshot cut by a core reset
-completes after it, and one cut by an APB reset is dropped.
+settings write that ended without ``pslverr`` is not lost by a core reset. An APB reset before its
+transfer returns it to the reset value. A snapshot cut by a core reset completes after it, and one
+cut by an APB reset is dropped.
 
 Shared resources
 ================
@@ -687,12 +690,15 @@ Wherever two requests can meet on one register, address or memory port, the outc
      - the transfer carries the values from before the write, and a further transfer follows with
        the new value
    * - APB write in the same ``pclk`` cycle as ``rst_n`` falls, or before STATUS bit 0 rises
-     - ends normally. The value is kept and reaches the core after its reset
+     - ends normally. The value is not lost by a core reset and reaches the core after it. An APB
+       reset before its transfer returns it to the reset value
    * - snapshot request just before a core reset
-     - STATUS bit 2 stays 1 through the reset. The snapshot holds either the counts from before
-       the reset or, if the core had not yet copied them, the counts since the reset
+     - STATUS bit 2 stays 1 through the reset unless the counters were copied before it. The
+       snapshot holds either the counts from before the reset or, if the core had not yet copied
+       them, the counts since the reset
    * - counter read while a snapshot is open
-     - returns the previous snapshot. After STATUS bit 2 reads 0 all ten reads return the new one
+     - returns the previous snapshot until the copies change, which can be a few ``pclk`` cycles
+       before STATUS bit 2 reads 0. After STATUS bit 2 reads 0 all ten reads return the new one
    * - counter increment at the copying edge
      - it falls into this snapshot or the next. Which one is not specified
    * - settings arriving at the core in the cycle an event's descriptor is formed

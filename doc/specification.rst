@@ -700,10 +700,12 @@ The pairing compares the two heads only while no paired event is waiting for its
 is registered, so each decision, to pair or to drop, takes two cycles.
 
 The accept numbers of one chip step by 12, since events are dealt round-robin to twelve chips.
-The 12-bit compare is therefore right for events up to 170 apart, which covers the sixteen vertex
-events that can be stored (Puffin-DTS design review, row 14). The outcome of each beat, the
-counting of input errors and worked examples of the pairing are given in Puffin-DTS interface,
-sections Events on the inputs and Event pairing.
+The 12-bit compare is therefore right while the two heads are at most 170 of this chip's events
+apart, so neither input may lose more than 170 events in a row. After a longer loss the pairing
+can drop every later event until a core reset with both sources restarted at one event
+(Puffin-DTS design review, row 14). The outcome of each beat, the counting of input errors and
+worked examples of the pairing are given in Puffin-DTS interface, sections Events on the inputs
+and Event pairing.
 
 Memories
 ========

@@ -54,7 +54,7 @@ from 1.1's release run (record `signoff_04_clean_checkout`), unless a cell names
 | global-route overflow at the top | none | 14 tracks on 13 edges at `068c683` (`top_24`); best 1 on 1 in an attempt that did not land (`top_23`); open | 4 tracks on 4 edges (1.0's route; open) |
 | channels between tiles | at most 40 um | 22.68 um | 22.68 um |
 | static IR drop | 1% in the tile, 2% in the top | tile 0.13%; top 0.15% at sign-off's sources, 0.76% VDD and 0.83% VSS at the chip grid's feed points (first 2.0 top) | tile 0.08%; top 0.18%, 1.38% at the chip grid's feed points |
-| throughput | at most 1,442 cycles an event | 1,020 cycles an event (top bench `+test=workload`) | 1,020 |
+| throughput | at most 1,442 cycles an event | 1,024 cycles an event between back-to-back full events. The workload's mean over its last eight events, 1,020, includes the last event's early exit (top bench `+test=workload`) | 1,024 (mean 1,020) |
 | tile latency | fixed, at most 18 cycles | 16, cycle-exact against the model (tile bench) | 16 |
 | ports against release 1.1 | every port in every cycle, every locked run | equal in all 19 runs (`make compare-1-1`); nine changed units proved equal to 1.1's (`make unit-proofs`), the pair arithmetic equal beside 1.1's in 132,771 cycles (`make unit-pair-math`) | |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | tile 100%, 100%, 29 of 30, 20 of 20; top 100%, 100%, 28 of 30, 17 of 20 | tile 100%, 100%, 29 of 30, 20 of 20; top 100%, 100%, 29 of 30, 17 of 20 |
