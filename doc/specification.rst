@@ -2177,7 +2177,7 @@ electrical rules, placement, routing, antennas, the power grid, static IR drop, 
 goal ``bench_event_cycles`` holds the workload run's figure to 1,442 cycles.
 
 CI runs on every landing. It runs the sign-off's lock, design, bench, coverage and mutant checks,
-and its early checks on each level. It also runs the
+and its early checks on each level's placed layout, with the scan chains stitched. It also runs the
 flow through global placement with an equivalence check of that netlist against the RTL, the check
 for unconnected supplies, and the floorplan target check script, which holds the placed design
 and the flow settings to the floorplan and scan targets.

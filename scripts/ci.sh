@@ -141,8 +141,8 @@ main_lane() {
   step top_synth make synth LEVEL=puffin_dts TILE_VIEWS="$PWD/$TILE_VIEWS" NUM_CORES="$THREADS"
   step reset_x make reset-x
   step reset_x_cases make reset-x-cases
-  step top_early signoff run signoff/puffin_dts.toml --early build/puffin_dts/synth/puffin_dts.v -D tile_views="$TILE_VIEWS" --out "$OUT/top_early"
   step top_place make def LEVEL=puffin_dts TILE_VIEWS="$PWD/$TILE_VIEWS" NUM_CORES="$THREADS"
+  step top_early signoff run signoff/puffin_dts.toml --early build/puffin_dts/puffin_dts_placed.def -D tile_views="$TILE_VIEWS" --out "$OUT/top_early"
   step top_floorplan_targets make check-floorplan LEVEL=puffin_dts TILE_VIEWS="$PWD/$TILE_VIEWS"
   step floorplan_bad_case floorplan_bad_case LEVEL=puffin_dts TILE_VIEWS="$PWD/$TILE_VIEWS"
   step clock_report_bad_case clock_report_bad_case LEVEL=puffin_dts TILE_VIEWS="$PWD/$TILE_VIEWS"

@@ -130,9 +130,10 @@ simulation and equivalence tools, their versions and the step each runs are list
   the tile's function checks, the comparison with release 1.1, the saturated `zs` run, the unit
   proofs and the pair arithmetic beside 1.1, the six-tile run and its mutant, the tile through
   placement with its floorplan targets, equivalence and early constraint checks, the four-state
-  reset simulations and their cases, the top through placement with its floorplan targets, and
-  bad inputs that must fail (each check's case, floorplan settings, the size table, the clock
-  report before a tree, the pin table, the clone table).
+  reset simulations and their cases, the top through placement with its floorplan targets and
+  early constraint checks on the placed layout with its chains stitched, and bad inputs that must
+  fail (each check's case, floorplan settings, the size table, the clock report before a tree, the
+  pin table, the clone table).
 - `make handoff LEVEL=puffin_dts` collects what chip integration receives in `build/handoff/`, with
   a manifest, once both levels are built with `make finish views`. `make check-views LEVEL=puffin_dts`
   checks the abstract and the timing views against the layout, and `make check-views-cases` runs
