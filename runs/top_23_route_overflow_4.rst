@@ -372,7 +372,7 @@ IR drop at the sign-off's sources (2 of 2). Only the electrical check stands aga
 ``K3``'s fixes therefore do not land: main keeps the flow of the first 2.0 floorplan, whose
 layout at ``068c683`` passes every sign-off check of its level but the record of figures (which
 the release run writes again) and ends global routing at 14 tracks on 13 edges. The three fixes
-stand on the branch ``overflow-k3`` (commit ``4442b55``). The target of zero is missed after
+are not kept in the repository, and section The fixes of ``K3`` above describes them. The target of zero is missed after
 this fifth attempt, the first on release 2.0's die. Its best figure is ``K3``'s 1 track on 1 edge
 on the RTL of ``fb75b21``, which does not pass the electrical check on the RTL as it stands.
 

@@ -92,9 +92,9 @@ Open:
 - Global-route overflow at the top: 14 tracks on 13 edges at `068c683`, with detailed routing
   clean. The fifth attempt (rail stacks ending on Metal4 in the channels, channel blockages across
   the copy regions, a region for the pair chi-square's y branch) reached 1 track on 1 edge but
-  failed the electrical check on the current RTL, so it stands on the branch `overflow-k3` and
-  did not land (record `top_23_route_overflow_4`). Release 1.0 ended at 4 on 4 after four
-  attempts. This is the row in `signoff/pending`.
+  failed the electrical check on the current RTL, so it did not land. Its scripts are not in the
+  repository, and record `top_23_route_overflow_4` describes them. Release 1.0 ended at 4 on 4
+  after four attempts. This is the row in `signoff/pending`.
 - A new survivor in the top's draw of mutants: a partial-product bit of the tile's multiplier,
   which reaches the product only by a carry. The multiplier unit run catches it; the locked bench
   does not (record `top_25_signoff_trial`).
