@@ -415,3 +415,13 @@ corner (hold), in func mode unless the row says otherwise.
      - top 14 on 13 edges (final)
      - DRC, LVS clean at both levels
      - tile 332,124, top 1,170,208 (sign-off's cell area)
+   * - ``signoff_05_clean_checkout``
+     - tile, top release 2.0
+     - make signoff from a clean checkout of ``06454e7``: SIGNOFF PASS at both levels, 27 steps
+       passed in 86 minutes, goals met (die 4.875 mm2, power 163.98 mW); release bars not run
+     - tile +0.697, top +0.762, flat +0.781
+     - 0
+     - tile +0.053, top +0.090, flat +0.108
+     - top 14 on 13 edges (final)
+     - 0 router violations, DRC and LVS clean at both levels
+     - tile 332,124, top 1,170,208 (sign-off's cell area)

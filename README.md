@@ -15,18 +15,19 @@ drawn by `make readme-image LEVEL=puffin_dts` from its final DEF: 2,415.28 x 2,0
 
 ## Status
 
-**Main holds release 2.0 in progress: release 1.1's function on a smaller die. Nothing of 2.0 is
-signed off yet.** Release 1.1's RTL, bench and model patches are part of `rtl/`, `tb/` and
-`model/` (record `top_20_release_2_fold`), and the ECO stage has left the sources. The squares of
-both chi-square datapaths and of the pair arithmetic are now built from half squares, and the
-flow gives `scan_en` the whole core period (record `top_22_area_changes`). The RTL is frozen
-again at `068c683`, where the register copies were chosen again (record `top_24_register_copies`). The first 2.0 floorplan, commit `c410a11`, puts the die at 4.875 mm2 against
-the goal of at most 4.88 mm2 (1.0's and 1.1's is 5.088 mm2), and both levels route with setup and
-hold met; whole sign-off runs of both levels pass every check but the record of figures, with
-power at 163.98 mW against the goal of 168.8 mW (record `top_25_signoff_trial`). The top's global
-route still ends with overflow (14 tracks on 13 edges at `068c683`), the open item in
-`signoff/pending`. The release's own run (`make signoff` from a clean checkout) has not been made
-(specification, section Release 2.0).
+**Main holds release 2.0 in progress: release 1.1's function on a smaller die. Both levels give
+SIGNOFF PASS in one `make signoff` from a clean checkout of `06454e7`, with every project script
+passing (record `signoff_05_clean_checkout`). The top's global-route overflow stays open, and 2.0
+has no tag or release notes yet.** Release 1.1's RTL, bench and model patches are part of `rtl/`,
+`tb/` and `model/` (record `top_20_release_2_fold`), and the ECO stage has left the sources. The
+squares of both chi-square datapaths and of the pair arithmetic are now built from half squares, and
+the flow gives `scan_en` the whole core period (record `top_22_area_changes`). The RTL is frozen
+again at `068c683`, where the register copies were chosen again (record `top_24_register_copies`).
+The first 2.0 floorplan, commit `c410a11`, puts the die at 4.875 mm2 against the goal of at most
+4.88 mm2 (1.0's and 1.1's is 5.088 mm2). The clean-checkout run meets both goals of the release, the
+die and power at 163.98 mW against 168.8 mW, and the comparison with 1.1 finds every locked run
+equal. The top's global route still ends with overflow (14 tracks on 13 edges), the open item in
+`signoff/pending`, so the release bars were not run (specification, section Release 2.0).
 
 **Release 1.1 is commit `d515000` (tag `v1.1`)**, signed off at `puffin_tile` and
 `puffin_dts_eco1`: PAIR_Z_LIMIT at 0x014 and the z window, made as an ECO on release 1.0's routed
@@ -35,15 +36,15 @@ from its tag with that commit's own `make signoff`, and its release notes
 ([1.0](doc/release_notes.rst), [1.1](doc/release_notes_1_1.rst)) stand. The global-route overflow
 of 1.0's top (4 tracks on 4 edges) stayed open in both, so their release bars were not run.
 
-The 2.0 column comes from whole sign-off runs of both levels at the RTL freeze `068c683`, built in
-a work tree rather than a clean checkout and run without `--record` (record `top_25_signoff_trial`:
-every check passed but the record of figures, which the release run writes anew), the 1.1 column
-from 1.1's release run (record `signoff_04_clean_checkout`), unless a cell names another source.
+The 2.0 column comes from `make signoff` from a clean checkout of `06454e7` (record
+`signoff_05_clean_checkout`, whose figures equal those of the trial at the RTL freeze in record
+`top_25_signoff_trial`), the 1.1 column from 1.1's release run (record `signoff_04_clean_checkout`),
+unless a cell names another source.
 
 | target | specification | release 2.0, main | release 1.1 |
 |---|---|---|---|
-| setup slack, func, slow corner | >= 0 | tile +0.697 ns, top +0.762 ns (`top_24`), flat +0.599 ns (first top, flow's extraction) | tile +0.587 ns, ECO'd top +0.398 ns, flat +0.397 ns |
-| hold slack, func, fast corner | >= 0 | tile +0.053 ns, top +0.090 ns (`top_24`), flat +0.069 ns (first top, flow's extraction) | tile +0.056 ns, ECO'd top +0.087 ns, flat +0.090 ns |
+| setup slack, func, slow corner | >= 0 | tile +0.697 ns, top +0.762 ns, flat +0.781 ns (with the flow's extraction of the top) | tile +0.587 ns, ECO'd top +0.398 ns, flat +0.397 ns |
+| hold slack, func, fast corner | >= 0 | tile +0.053 ns, top +0.090 ns, flat +0.108 ns (with the flow's extraction of the top) | tile +0.056 ns, ECO'd top +0.087 ns, flat +0.090 ns |
 | scan shift, 40 ns | >= 0 | tile +10.202 / +0.053 ns, top +20.515 / +0.090 ns; 13 chains shift their full length (`make scan-shift`) | tile +10.173 / +0.056 ns, top +20.543 / +0.087 ns; 13 chains shift their full length |
 | die | at most 4.88 mm2 (release 2.0), near 1.2:1 | 2,415.28 x 2,018.42 um, 4.875 mm2, 1.197:1 | 2,470 x 2,060 um, 5.088 mm2, 1.199:1 |
 | tile utilization | 62% placed, before the tree | 61.92% (1,598.88 x 332.64 um) | 62.13% (1,653.6 x 332.64 um) |
@@ -51,14 +52,14 @@ from 1.1's release run (record `signoff_04_clean_checkout`), unless a cell names
 | cell area, routed, without fill | | tile 332,124 um2, top's own 1,158,906 um2 | tile 345,266 um2, ECO'd top's own 1,186,452 um2 |
 | flops | | tile 2,304, top's own 11,370 | tile 2,305, top's own 11,375 |
 | power, typical corner, sign-off | at most 168.8 mW (release 2.0) | 163.98 mW; 140.49 mW by `make power-report` (1.0: 145.26) | 168.8 mW |
-| global-route overflow at the top | none | 14 tracks on 13 edges at `068c683` (`top_24`); best 1 on 1 in an attempt that did not land (`top_23`); open | 4 tracks on 4 edges (1.0's route; open) |
+| global-route overflow at the top | none | 14 tracks on 13 edges at the end of global routing; best 1 on 1 in an attempt that did not land (`top_23`); open | 4 tracks on 4 edges (1.0's route; open) |
 | channels between tiles | at most 40 um | 22.68 um | 22.68 um |
-| static IR drop | 1% in the tile, 2% in the top | tile 0.13%; top 0.15% at sign-off's sources, 0.76% VDD and 0.83% VSS at the chip grid's feed points (first 2.0 top) | tile 0.08%; top 0.18%, 1.38% at the chip grid's feed points |
+| static IR drop | 1% in the tile, 2% in the top | tile 0.13%; top 0.15% at sign-off's sources, 0.84% VDD and 0.93% VSS at the chip grid's feed points | tile 0.08%; top 0.18%, 1.38% at the chip grid's feed points |
 | throughput | at most 1,442 cycles an event | 1,024 cycles an event between back-to-back full events. The workload's mean over its last eight events, 1,020, includes the last event's early exit (top bench `+test=workload`) | 1,024 (mean 1,020) |
 | tile latency | fixed, at most 18 cycles | 16, cycle-exact against the model (tile bench) | 16 |
 | ports against release 1.1 | every port in every cycle, every locked run | equal in all 19 runs (`make compare-1-1`); nine changed units proved equal to 1.1's (`make unit-proofs`), the pair arithmetic equal beside 1.1's in 132,771 cycles (`make unit-pair-math`) | |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | tile 100%, 100%, 29 of 30, 20 of 20; top 100%, 100%, 28 of 30, 17 of 20 | tile 100%, 100%, 29 of 30, 20 of 20; top 100%, 100%, 29 of 30, 17 of 20 |
-| CI | about 20 minutes | 13.7 minutes (823 s), 27 steps passed, trial of `bf6a860` from a clean clone with an empty HOME | 13.2 minutes (790 s) |
+| CI | about 20 minutes | 13.5 minutes (809 s), 27 steps passed, trial of `0966d42` from a clean clone with an empty HOME, beside a sign-off run | 13.2 minutes (790 s) |
 
 Closed: the specification, interface and review documents; the reference model; the RTL of both
 levels (frozen at `5fa726d`, with three groups of registers without function removed since and
@@ -86,7 +87,10 @@ levels with setup and hold met (record `top_22_area_changes`); the comparison wi
 port in every cycle of the 19 locked runs (`make compare-1-1`, seen to fail on a one-cycle shift);
 a run with saturated `zs` on random pairs (`make saturated-zs`); the top's four-state reset
 simulation on its synthesized netlist and with an access bench, which now catches an unknown
-`presetn` (`make reset-x-cases`); the window's mutants on `rtl/`; and design review rows 24 to 32.
+`presetn` (`make reset-x-cases`); the window's mutants on `rtl/`; design review rows 24 to 32;
+and both levels signed off by one `make signoff` from a clean checkout of `06454e7`, with the
+project's checks, the hand-off views and their check all passing and `runs/signoff.csv` recorded
+again (record `signoff_05_clean_checkout`).
 
 Open:
 - Global-route overflow at the top: 14 tracks on 13 edges at `068c683`, with detailed routing
@@ -98,11 +102,9 @@ Open:
 - A new survivor in the top's draw of mutants: a partial-product bit of the tile's multiplier,
   which reaches the product only by a carry. The multiplier unit run catches it; the locked bench
   does not (record `top_25_signoff_trial`).
-- Release 2.0's own `make signoff` from a clean checkout, and with it the scan shift, flat timing,
-  IR drop, power against the goal of 168.8 mW, coverage and mutants on the release layouts,
-  `runs/signoff.csv` recorded again, the hand-off views, the integration notes' pin, supply and
-  feed-point figures for the new die (they still describe release 1.1's), and the release notes
-  2.0.
+- Release 2.0 itself: the tag, the release notes 2.0, and the integration notes' pin, supply and
+  feed-point figures for the new die (they still describe release 1.1's). The clean-checkout run
+  of `06454e7` built and checked its hand-off views and recorded `runs/signoff.csv` again.
 - The tile's x shift-back amount would gain 0.57 ns from a copy, but the proof of the tile's
   chi-square against 1.1 stays undecided with it, so it has none (record `top_24_register_copies`).
 - The size against the first estimate of about 88,000: the corrected plan stands.
