@@ -226,7 +226,7 @@ takes the Metal5 pads out of three gcells in four under each strap of the channe
 edge under a strap whose rail lost those cuts has 21 or 22 tracks.
 
 The fixes of ``K3``
-------------------
+-------------------
 
 - ``flow/puffin_dts/grid_stacks.tcl`` (``POST_PDN_TCL``, ``PUFFIN_STACK_STEP`` 4): in the north
   and south channels the rail stacks end on a Metal4 strap, 0.61 um wide, under each TopMetal1
