@@ -59,7 +59,7 @@ unless a cell names another source.
 | tile latency | fixed, at most 18 cycles | 16, cycle-exact against the model (tile bench) | 16 |
 | ports against release 1.1 | every port in every cycle, every locked run | equal in all 19 runs (`make compare-1-1`); nine changed units proved equal to 1.1's (`make unit-proofs`), the pair arithmetic equal beside 1.1's in 132,771 cycles (`make unit-pair-math`) | |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | tile 100%, 100%, 29 of 30, 20 of 20; top 100%, 100%, 28 of 30, 17 of 20 | tile 100%, 100%, 29 of 30, 20 of 20; top 100%, 100%, 29 of 30, 17 of 20 |
-| CI | about 20 minutes | 13.5 minutes (809 s), 27 steps passed, trial of `0966d42` from a clean clone with an empty HOME, beside a sign-off run | 13.2 minutes (790 s) |
+| CI | about 20 minutes | 13.4 minutes (806 s), 27 steps passed, trial of `92f5702` from a clean clone with an empty HOME | 13.2 minutes (790 s) |
 
 Closed: the specification, interface and review documents; the reference model; the RTL of both
 levels (frozen at `5fa726d`, with three groups of registers without function removed since and
